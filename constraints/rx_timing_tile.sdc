@@ -47,8 +47,8 @@ set_load 3.0 $edge_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set launch_budget   115
-set capture_budget  95
+set launch_budget   140
+set capture_budget  220
 set crossing_budget 60
 set hold_budget     40
 set launch_delay    [expr {$period - $setup_uncertainty - $launch_budget}]

@@ -420,14 +420,13 @@ B2 next from lane 1 of tile 0, is budgeted as the next table shows.
 ================================================ =======
 Part of the path                                 ps
 ================================================ =======
-launch, clock to Q with derate, port buffer      115
+launch, clock to Q, port buffer, clock OCV      140
 8 tile crossings                                 480
 strip crossing                                   40
-capture, port buffer, hold padding, setup        95
+capture, port buffer, padding, setup, clock OCV  220
 setup uncertainty                                30
-clock OCV, 5% of about 400 ps at each end        40
 clock difference between tile 0 and tile 15      30
-total, of 1,000                                  830
+total, of 1,000                                  940
 ================================================ =======
 
 Neighbour links (S to R) are short. At FF their natural minimum delay is about
@@ -436,13 +435,24 @@ for the clock difference. The clock difference between neighbouring tiles is
 therefore held to 25 ps, and each tile's S and R ports give at least 40 ps of
 minimum internal delay at FF, 80 ps for a link. Any hold padding sits inside
 the tile next to the S and R registers, because the channels have no rows, and
-is counted in the long-path table. The capture side of the table holds 95 ps
-for that reason: the first placement of the tile (run record tile-place)
-showed that a port buffer and the register alone give only about 10 ps of
-minimum delay at FF, so about 30 ps of padding sits between each R or phase
-pin and its register. The receive registers have no reset, so no gate lies in
-that path. The same rule covers the short hop into the strip's link
-registers.
+is counted in the long-path table. A port buffer and the register alone give
+only about 10 ps of minimum delay at FF (run record tile-place), so about
+30 ps of padding sits between each R or phase pin and its register. Every cell
+is about 2.1 times slower at SS with derates than at FF, so that padding takes
+about 65 ps of the capture side at SS. The receive registers have no reset,
+so no gate lies in that path. The same rule covers the short hop into the
+strip's link registers.
+
+Each end of the table also holds its own clock OCV, 5% of about 200 ps of
+insertion in the tile, because a port delay counts from the mean arrival and
+gets no common-path credit. The capture end holds more. The R registers sit at
+the tile's east and west edges at the end of long clock wires, so their clock
+arrives about 24 ps before the mean at SS and about 4 ps after it at FF
+(run record tile-cts). With OCV, the hold padding that the 40 ps rule then
+needs is about 65 ps at FF, and about 130 ps of the capture side at SS. The
+launch end was therefore set to 140 ps and the capture end to 220 ps. The
+crossings measured 44 to 46 ps of their 60 ps at placement, so the long links
+keep about 120 ps beyond the table's total.
 
 8.3 Port budgets of the tile
 ----------------------------
@@ -457,8 +467,8 @@ Ports                          Setup, SS (ps)   Hold, FF (ps)
 ``adc_*`` to A register        520              0
 ``bin_*`` to bin register      420              0
 out register to ``out_*``      470              0
-S, early, error slot 0 launch  115              40
-pin to R or phase register     95               40
+S, early, error slot 0 launch  140              40
+pin to R or phase register     220              40
 feedthrough, pin to pin        60               0
 ============================== ================ ================
 

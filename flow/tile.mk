@@ -22,7 +22,7 @@ TILE_SDC      := $(TILE_SDC_FLOW) flow/common/constraints.tcl
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-global tile-place tile-report tile-views
 .PHONY: tile-ci tile-check tile-check-fails tile-early check-floorplan check-floorplan-fails tile-clean
-.PHONY: tile-force
+.PHONY: tile-force tile-cts tile-grt tile-route tile-eco tile-final tile-gds
 
 tile-force:
 
@@ -98,13 +98,89 @@ $(TILE)/3_1_global.odb: $(TILE)/stamps/global.sha
 	$(call tile_run,$@,flow/tile/global_place.tcl,$(TILE)/3_1_global.log)
 
 $(TILE)/stamps/place.sha: $(TILE)/3_1_global.odb tile-force
-	@$(TILE_STAMP) $@ $< flow/tile/place.tcl flow/tile/feedthrough.tcl flow/tile/port_registers.tcl flow/tile/port_hold.tcl $(TILE_COMMON) $(TILE_SDC)
+	@$(TILE_STAMP) $@ $< flow/tile/place.tcl flow/tile/feedthrough.tcl flow/tile/port_registers.tcl $(TILE_COMMON) $(TILE_SDC)
 
 $(TILE)/3_place.odb: $(TILE)/stamps/place.sha
 	$(call tile_run,$@,flow/tile/place.tcl,$(TILE)/3_place.log)
 
 tile-global: $(TILE)/3_1_global.odb
 tile-place: $(TILE)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# 4 Clock tree
+# ----------------------------------------------------------------------------
+# Stages from here read the database through flow/common/stage.tcl.
+TILE_STAGE   := flow/common/stage.tcl flow/tile/session.tcl $(TILE_COMMON) $(TILE_SDC)
+TILE_LEVEL    = LEVEL=tile STAGE_IN=$(1) STAGE_OUT=$(2)
+
+$(TILE)/stamps/tree.sha: $(TILE)/3_place.odb tile-force
+	@$(TILE_STAMP) $@ $< flow/tile/cts.tcl $(TILE_COMMON) $(TILE_SDC)
+
+$(TILE)/4_1_tree.odb: $(TILE)/stamps/tree.sha
+	$(call tile_run,$@,flow/tile/cts.tcl,$(TILE)/4_1_tree.log)
+
+$(TILE)/stamps/cts.sha: $(TILE)/4_1_tree.odb tile-force
+	@$(TILE_STAMP) $@ $< flow/common/cts_repair.tcl flow/tile/port_hold.tcl $(TILE_STAGE)
+
+$(TILE)/4_cts.odb: $(TILE)/stamps/cts.sha
+	$(call tile_run,$@,flow/common/cts_repair.tcl,$(TILE)/4_cts.log,$(call TILE_LEVEL,$(TILE)/4_1_tree.odb,$@))
+
+tile-cts: $(TILE)/4_cts.odb
+
+# ----------------------------------------------------------------------------
+# 5 Routing and ECO
+# ----------------------------------------------------------------------------
+
+$(TILE)/stamps/grt.sha: $(TILE)/4_cts.odb tile-force
+	@$(TILE_STAMP) $@ $< flow/common/global_route.tcl flow/tile/port_hold.tcl $(TILE_STAGE)
+
+$(TILE)/5_1_grt.odb: $(TILE)/stamps/grt.sha
+	$(call tile_run,$@,flow/common/global_route.tcl,$(TILE)/5_1_grt.log,$(call TILE_LEVEL,$(TILE)/4_cts.odb,$@))
+
+$(TILE)/stamps/route.sha: $(TILE)/5_1_grt.odb tile-force
+	@$(TILE_STAMP) $@ $< flow/common/detail_route.tcl $(TILE_STAGE)
+
+$(TILE)/5_2_route.odb: $(TILE)/stamps/route.sha
+	$(call tile_run,$@,flow/common/detail_route.tcl,$(TILE)/5_2_route.log,$(call TILE_LEVEL,$(TILE)/5_1_grt.odb,$@))
+
+$(TILE)/stamps/eco.sha: $(TILE)/5_2_route.odb tile-force
+	@$(TILE_STAMP) $@ $< flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/extract.tcl $(TILE_STAGE)
+
+$(TILE)/5_3_eco.odb: $(TILE)/stamps/eco.sha
+	$(call tile_run,$@,flow/common/eco.tcl,$(TILE)/5_3_eco.log,$(call TILE_LEVEL,$(TILE)/5_2_route.odb,$@))
+	$(call tile_run,$@,flow/common/eco_apply.tcl,$(TILE)/5_3_eco_apply.log,$(call TILE_LEVEL,$(TILE)/5_2_route.odb,$@))
+
+tile-grt: $(TILE)/5_1_grt.odb
+tile-route: $(TILE)/5_2_route.odb
+tile-eco: $(TILE)/5_3_eco.odb
+
+# ----------------------------------------------------------------------------
+# 6 Fill, final database and GDS
+# ----------------------------------------------------------------------------
+TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+TILE_GDS  := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+             $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds \
+             $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(TILE)/stamps/final.sha: $(TILE)/5_3_eco.odb tile-force
+	@$(TILE_STAMP) $@ $< flow/common/finish.tcl flow/common/extract.tcl $(TILE_STAGE)
+
+$(TILE)/final.odb: $(TILE)/stamps/final.sha
+	$(call tile_run,$@,flow/common/finish.tcl,$(TILE)/6_final.log,$(call TILE_LEVEL,$(TILE)/5_3_eco.odb,$@))
+
+$(TILE)/stamps/gds.sha: $(TILE)/final.odb tile-force
+	@$(TILE_STAMP) $@ $(TILE)/final.def flow/common/gds.sh
+
+$(TILE)/final.gds: $(TILE)/stamps/gds.sha
+	@echo "tile: GDS"
+	@if ! flow/common/gds.sh rx_timing_tile $(TILE)/final.def $@ "$(TILE_LEFS)" "$(TILE_GDS)" > $(TILE)/6_gds.log 2>&1; then \
+	    tail -20 $(TILE)/6_gds.log; rm -f $@; echo "tile: GDS failed, see $(TILE)/6_gds.log"; exit 1; \
+	fi
+
+tile-final: $(TILE)/final.odb
+tile-gds: $(TILE)/final.gds
 
 # ----------------------------------------------------------------------------
 # Reports and picture
@@ -119,20 +195,20 @@ $(TILE)/report.txt: $(TILE)/stamps/report.sha
 tile-report: $(TILE)/report.txt
 
 # ----------------------------------------------------------------------------
-# Views for the top, from the placed tile with its ideal clock
+# Views for the top, from the final tile
 # ----------------------------------------------------------------------------
 TILE_VIEWS   := $(TILE)/views
 TILE_CORNERS := slow typical fast
 
-$(TILE)/stamps/abstract.sha: $(TILE)/3_place.odb tile-force
+$(TILE)/stamps/abstract.sha: $(TILE)/final.odb tile-force
 	@$(TILE_STAMP) $@ $< flow/tile/views.tcl flow/tile/settings.tcl
 
 $(TILE_VIEWS)/rx_timing_tile.lef: $(TILE)/stamps/abstract.sha
 	@mkdir -p $(TILE_VIEWS)
 	$(call tile_run,$@,flow/tile/views.tcl,$(TILE)/views_abstract.log,TILE_VIEW=abstract)
 
-$(TILE)/stamps/views.sha: $(TILE)/3_place.odb tile-force
-	@$(TILE_STAMP) $@ $< flow/tile/views.tcl flow/tile/settings.tcl flow/common/constraints.tcl \
+$(TILE)/stamps/views.sha: $(TILE)/final.odb tile-force
+	@$(TILE_STAMP) $@ $< $(TILE)/final.spef flow/tile/views.tcl flow/tile/settings.tcl flow/common/constraints.tcl \
 	    $(TILE_SDC_FLOW) constraints/rx_timing_tile_func.sdc
 
 # One corner a session: with several loaded, every view gets the slow arcs.

@@ -7,13 +7,14 @@ TOP_CPUS     ?= 11-14
 TOP_RUN      := taskset -c $(TOP_CPUS)
 TOP_OPENROAD := $(TOP_RUN) openroad -no_init -no_splash -threads 4 -exit
 TOP_LOGGED   := flow/top/run.sh
-TOP_STAMP    := flow/top/stamp.sh
+TOP_STAMP    := flow/common/stamp.sh
 TOP_ORFS     := $(TOP)/orfs/results/asap7/rx_timing/base
 TOP_SETTINGS := flow/top/settings.tcl
 PYTHON_EXE   ?= python3
 TOP_CORNERS  := flow/common/asap7.tcl flow/top/tile_libraries.tcl
 
 .PHONY: top top-synth top-views top-floorplan top-pdn top-place top-image
+.PHONY: top-cts top-grt top-route top-final top-gds
 .PHONY: top-check top-check-fails top-early top-early-placed top-ci top-clean top-force
 
 top-force:
@@ -27,7 +28,7 @@ TOP_RTL_FILES := rtl/rx_timing_pkg.sv rtl/rx_timing.sv rtl/rx_timing_tile.sv \
 TOP_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 $(TOP)/stamps/synth.sha: top-force
-	@$(TOP_STAMP) $@ $(TOP_RTL_FILES) flow/top/config.mk flow/top.mk
+	@$(TOP_STAMP) $@ $(TOP_RTL_FILES) flow/top/config.mk -- "$(TOP_DONT_USE)"
 
 # The tile's body names cells that the top's libraries lack, so only its
 # port list is read: the module header, cut from its RTL.
@@ -154,6 +155,68 @@ $(TOP)/5_place.png: $(TOP)/stamps/image.sha
 	@QT_QPA_PLATFORM=offscreen $(TOP_LOGGED) $(TOP)/logs/6_image.log \
 	    $(TOP_RUN) $(PYTHON_EXE) flow/top/picture.py $(TOP)/5_place_boxes.txt $@ $(TOP)/5_place_strip.png
 	@test -s $@
+
+# ----------------------------------------------------------------------------
+# 6 Clock trees, 7 routing and ECO, 8 final database and GDS
+# ----------------------------------------------------------------------------
+TOP_STAGE  := flow/common/stage.tcl flow/top/session.tcl $(TOP_SETTINGS) $(TOP_CORNERS) $(TOP_TILE_LIBS) $(TOP_FLOW_SDC)
+TOP_LEVEL   = LEVEL=top STAGE_IN=$(1) STAGE_OUT=$(2)
+
+$(TOP)/stamps/tree.sha: $(TOP)/5_place.odb top-force
+	@$(TOP_STAMP) $@ $(TOP)/5_place.odb flow/top/cts.tcl $(TOP_STAGE)
+
+$(TOP)/6_1_tree.odb: $(TOP)/stamps/tree.sha
+	@$(TOP_LOGGED) $(TOP)/logs/6_1_tree.log $(TOP_OPENROAD) flow/top/cts.tcl
+	@cat $(TOP)/6_clock.txt
+
+$(TOP)/stamps/cts.sha: $(TOP)/6_1_tree.odb top-force
+	@$(TOP_STAMP) $@ $(TOP)/6_1_tree.odb flow/common/cts_repair.tcl $(TOP_STAGE)
+
+$(TOP)/6_cts.odb: $(TOP)/stamps/cts.sha
+	@$(call TOP_LEVEL,$(TOP)/6_1_tree.odb,$@) $(TOP_LOGGED) $(TOP)/logs/6_cts.log $(TOP_OPENROAD) flow/common/cts_repair.tcl
+
+$(TOP)/stamps/grt.sha: $(TOP)/6_cts.odb top-force
+	@$(TOP_STAMP) $@ $(TOP)/6_cts.odb flow/common/global_route.tcl $(TOP_STAGE)
+
+$(TOP)/7_1_grt.odb: $(TOP)/stamps/grt.sha
+	@$(call TOP_LEVEL,$(TOP)/6_cts.odb,$@) $(TOP_LOGGED) $(TOP)/logs/7_1_grt.log $(TOP_OPENROAD) flow/common/global_route.tcl
+
+$(TOP)/stamps/route.sha: $(TOP)/7_1_grt.odb top-force
+	@$(TOP_STAMP) $@ $(TOP)/7_1_grt.odb flow/common/detail_route.tcl $(TOP_STAGE)
+
+$(TOP)/7_2_route.odb: $(TOP)/stamps/route.sha
+	@$(call TOP_LEVEL,$(TOP)/7_1_grt.odb,$@) $(TOP_LOGGED) $(TOP)/logs/7_2_route.log $(TOP_OPENROAD) flow/common/detail_route.tcl
+
+$(TOP)/stamps/eco.sha: $(TOP)/7_2_route.odb top-force
+	@$(TOP_STAMP) $@ $(TOP)/7_2_route.odb flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/extract.tcl $(TOP_STAGE)
+
+$(TOP)/7_3_eco.odb: $(TOP)/stamps/eco.sha
+	@$(call TOP_LEVEL,$(TOP)/7_2_route.odb,$@) $(TOP_LOGGED) $(TOP)/logs/7_3_eco.log $(TOP_OPENROAD) flow/common/eco.tcl
+	@$(call TOP_LEVEL,$(TOP)/7_2_route.odb,$@) $(TOP_LOGGED) $(TOP)/logs/7_3_eco_apply.log $(TOP_OPENROAD) flow/common/eco_apply.tcl
+
+$(TOP)/stamps/final.sha: $(TOP)/7_3_eco.odb top-force
+	@$(TOP_STAMP) $@ $(TOP)/7_3_eco.odb flow/common/finish.tcl flow/common/extract.tcl $(TOP_STAGE)
+
+$(TOP)/final.odb: $(TOP)/stamps/final.sha
+	@$(call TOP_LEVEL,$(TOP)/7_3_eco.odb,$@) $(TOP_LOGGED) $(TOP)/logs/8_final.log $(TOP_OPENROAD) flow/common/finish.tcl
+
+# The tiles' own layout is merged from the tile flow's GDS.
+TOP_GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(TOP_TILE_LEF))
+TOP_GDS_CELLS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(abspath build/tile/final.gds)
+
+$(TOP)/stamps/gds.sha: $(TOP)/final.odb top-force
+	@$(TOP_STAMP) $@ $(TOP)/final.def build/tile/final.gds flow/common/gds.sh
+
+$(TOP)/final.gds: $(TOP)/stamps/gds.sha
+	@$(TOP_LOGGED) $(TOP)/logs/8_gds.log $(TOP_RUN) flow/common/gds.sh rx_timing $(TOP)/final.def $@ "$(TOP_GDS_LEFS)" "$(TOP_GDS_CELLS)"
+
+top-cts: $(TOP)/6_cts.odb
+top-grt: $(TOP)/7_1_grt.odb
+top-route: $(TOP)/7_2_route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
 
 top-place: $(TOP)/5_place.odb $(TOP)/5_place_timing.rpt
 top-image: $(TOP)/5_place.png

@@ -2,7 +2,7 @@
 # rx_timing.toml : sign-off configuration of the block
 # =============================================================================
 
-include = "signoff/rx_timing.limits.toml"
+include = ["signoff/rx_timing.limits.toml", "signoff/rx_timing_power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -93,7 +93,9 @@ reason = "request, acknowledge and alive levels of the packet handshake, two fli
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_strip.*request_hold*", "u_strip.*response_hold*"]
+from   = ["u_strip.u_packet_port.request_data*", "u_strip.u_packet_port.request_address*",
+          "u_strip.u_packet_port.request_opcode*", "u_strip.u_packet_port.request_tag*",
+          "u_strip.u_registers.response_data*", "u_strip.u_registers.response_header*"]
 reason = "request and response words are held stable from before the level that announces them until the far side acknowledges"
 
 # -----------------------------------------------------------------------------
@@ -104,3 +106,11 @@ hold   = { scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the strip's scan flip-flops are swapped in and stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "rx_timing_packet_port"
+text   = ["if (~acknowledge_synced)"]
+reason = "at 1.0 GHz against 250 MHz the synchronized acknowledge is low from the second mgmt_clk edge after a response is taken, while the next request reaches RAISE_REQUEST no earlier than the fourth, so the else arm is never taken"

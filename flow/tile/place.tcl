@@ -34,11 +34,8 @@ if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 
-# ----------------------------------------------------------------------------
-# Hold, port paths first
-# ----------------------------------------------------------------------------
-source flow/tile/port_hold.tcl
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+# Hold is left to the clock tree stage: the padding on the port paths
+# depends on where the tree puts the port registers against the mean.
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -95,3 +95,23 @@ set launch_trim_cell     BUFx2_ASAP7_75t_L
 set feedthrough_input_cell  INVx5_ASAP7_75t_L
 set feedthrough_output_cell INVx4_ASAP7_75t_L
 set feedthrough_inset       0.3
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The platform estimates clock wires at 51 ohm/um, while M5 has about 19,
+# so the tree is built and timed with M5's values.
+set clock_wire_layer     M5
+set clock_root_buffer    BUFx12f_ASAP7_75t_L
+set clock_buffers        {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size   20
+set clock_cluster_diameter 30
+set skew_target          55
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Lower metal is held back from the global router, where pin access and the
+# M1 and M2 rails leave the least room.
+set route_adjustments    {M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.15}
+set route_threads        8

@@ -15,13 +15,23 @@ source flow/common/asap7.tcl
 source flow/top/tile_libraries.tcl
 
 read_db $build/4_pdn.odb
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Strip scan flops
+# ----------------------------------------------------------------------------
+# Chains 8 and 9 hold the strip's clk and mgmt_clk flops. The crossing
+# synchronizers stay out, so that no chain ends on a first stage.
+source flow/common/scan.tcl
+set scan_enable_net [[$block findBTerm scan_enable] getNet]
+lassign [scan_swap $block $scan_enable_net $scan_exclude] scan_flops scan_kept
+puts "Place: [llength $scan_flops] strip flops swapped to scan, [llength $scan_kept] left out"
+
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_thread_count $threads
-
-set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -101,21 +111,7 @@ puts "Place: $fenced strip cells fenced to x [expr {double($strip_x0) / $dbu}] t
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
-# Repair and port buffers join no group, and a cell left inside the fence
-# without one cannot be legalized there, so those inside join the strip
-# before each legalization.
-proc join_strip {} {
-    set joined 0
-    foreach inst [$::block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
-        set box [$inst getBBox]
-        if {[$box xMin] >= $::strip_x0 && [$box xMax] <= $::strip_x1} {
-            $::group addInst $inst
-            incr joined
-        }
-    }
-    puts "Place: $joined cells left inside the fence joined the strip"
-}
+source flow/top/strip_group.tcl
 
 # The net between a port and its buffer keeps exactly that buffer.
 foreach bterm [$block getBTerms] {
@@ -125,6 +121,37 @@ foreach bterm [$block getBTerms] {
 }
 
 global_placement -timing_driven -density $place_density
+
+set chains [dict create]
+foreach inst $scan_flops { dict lappend chains [scan_clock_port $inst] $inst }
+set record [open $build/5_scan_chains.txt w]
+puts $record "# strip scan chains, written by flow/top/place.tcl"
+foreach {clock chain} $scan_chain_of_clock {
+    if {![dict exists $chains $clock]} { utl::error FLW 41 "no scan flops on $clock" }
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    if {$out_net ne "NULL"} { $out_net setDoNotTouch 0 }
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    if {[$in_port getNet] eq "NULL"} { $in_port connect [odb::dbNet_create $block "scan_in_$chain"] }
+    set length [scan_stitch $block [dict get $chains $clock] [$in_port getNet] [$block findBTerm "scan_out\[$chain\]"]]
+    puts $record "chain $chain  clock $clock  flops $length"
+    dict unset chains $clock
+}
+foreach clock [dict keys $chains] {
+    utl::error FLW 42 "[llength [dict get $chains $clock]] scan flops on '$clock' belong to no chain"
+}
+foreach flop $scan_kept { puts $record "kept $flop" }
+close $record
+
+# The strip's chain ports had no logic before stitching, so they get their
+# port buffers here.
+foreach {clock chain} $scan_chain_of_clock {
+    foreach {port side} [list "scan_in\[$chain\]" in "scan_out\[$chain\]" out] {
+        set net [[$block findBTerm $port] getNet]
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+            -buffer_name scan_${side}_buffer_$chain -net_name scan_${side}_net_$chain
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
 estimate_parasitics -placement
 repair_design
 join_strip

@@ -79,6 +79,12 @@ set m8_resistance        8.4e-3
 set m9_resistance        8.9e-3
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_exclude         {*_sync.*}
+set scan_chain_of_clock  {clk 8 mgmt_clk 9}
+
+# ----------------------------------------------------------------------------
 # Placement and routing layers
 # ----------------------------------------------------------------------------
 set place_density        0.60
@@ -98,3 +104,39 @@ set threads              4
 # (16 to 18 ps at FF) took a hold buffer in the bands, about 1,450 in all.
 set setup_margin         0
 set hold_margin          10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The H-tree runs in the north band from the strip's middle to each tile's
+# clock pin, branching at the middle of each half, quad and pair of tiles,
+# so that every leaf sees the same wire and the same buffers.
+set htree_root_buffer    BUFx16f_ASAP7_75t_L
+set htree_branch_buffer  BUFx12f_ASAP7_75t_L
+set htree_pair_buffer    BUFx8_ASAP7_75t_L
+set htree_row            3
+set htree_repeater_distance 60.0
+set clock_wire_layer     M6
+set clock_buffers        {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size   20
+set clock_cluster_diameter 30
+set balance_buffer       BUFx4f_ASAP7_75t_L
+set balance_step_ps      8
+set balance_rounds       40
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Over the tiles only M7 is free, so the channels and bands carry the rest.
+set route_adjustments    {M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.10}
+set route_threads        4
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+# Each rail has a bump every 50 um in both directions, the two rails offset
+# by half a pitch. Each 16 um pad is modelled as points on the M9 straps of
+# its net under the pad, three along each strap.
+set bump_pitch           50.0
+set bump_pad             16.0
+set bump_points_per_strap 3
