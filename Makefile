@@ -13,6 +13,7 @@ all: test
 
 include flow/tile.mk
 include flow/top.mk
+include $(sort $(wildcard scripts/*.mk))
 
 # -----------------------------------------------------------------------------
 # Reference model and directed cases
@@ -33,7 +34,7 @@ bench:
 	$(SIGNOFF) run signoff/rx_timing.toml --only lock,design,bench --out build/signoff/bench
 
 function:
-	$(SIGNOFF) run signoff/rx_timing.toml --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/rx_timing.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps of each level, before routing
 early: $(TILE)/3_place.odb $(TOP)/5_place.odb
@@ -44,3 +45,38 @@ early: $(TILE)/3_place.odb $(TOP)/5_place.odb
 # Test command of the README
 # -----------------------------------------------------------------------------
 test: model-test cases-check function tile-ci top-ci early
+
+# -----------------------------------------------------------------------------
+# Sign-off of every level, outside CI
+# -----------------------------------------------------------------------------
+# Each level is built to GDS and signed off, the tile first, since the top
+# reads its views and its sign-off run. The top is built by a make of its
+# own, which then finds the tile's final views. The project's own checks
+# run after both, and every failure is reported at the end.
+.PHONY: signoff signoff-tile signoff-top own-checks
+
+signoff-tile:
+	$(MAKE) tile-gds tile-views
+	$(SIGNOFF) run signoff/rx_timing_tile.toml
+
+signoff-top:
+	$(MAKE) top-gds
+	$(SIGNOFF) run signoff/rx_timing.toml
+
+OWN_CHECKS ?= check-floorplan top-check check-cells flat-timing idle-power scan-shift-tile scan-shift-top four-state
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-tile || failed="$$failed tile"; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed top"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level SIGNOFF PASS or OPEN, own checks passed"

@@ -72,7 +72,11 @@ set core_scan_delay [expr {$sdc_mode eq "func" ? 100 : $core_period / 2}]
 set port_scan_delay [expr {$sdc_mode eq "func" ? 100 : $port_period / 2}]
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_input_delay  {*}$core_clock -max $core_scan_delay [get_ports scan_enable]
+# With scan_enable free in the flow, it reaches every synchronous reset
+# through the reset synchronizers' test hold. Those paths exist only in
+# shift, at 10 ns, so the flow gives scan_enable the func budget.
+set enable_delay [expr {$sdc_mode eq "shift" ? $core_period / 2 : 100}]
+set_input_delay  {*}$core_clock -max $enable_delay [get_ports scan_enable]
 set_input_delay  {*}$core_clock -min 0                [get_ports scan_enable]
 set_input_delay  {*}$core_clock -max $core_scan_delay $core_scan_in
 set_input_delay  {*}$core_clock -min 0                $core_scan_in
@@ -115,8 +119,10 @@ set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
 # mgmt_clk crossing that the 1,000 ps bound cannot fit beside the 2,000 ps
 # output delay. scan_enable changes only on entering or leaving shift, when
 # the packet port is idle, so this path is bounded to one mgmt_clk period
-# instead. The sign-off modes hold scan_enable constant and have no such path.
+# instead, as are its paths into the mgmt_clk registers. The sign-off modes
+# hold scan_enable constant and have no such path.
 if {$sdc_mode eq "flow"} {
     set_max_delay $port_period -ignore_clock_latency \
         -from [get_ports scan_enable] -to [get_ports {mgmt_in_ready mgmt_out_valid}]
+    set_max_delay $port_period -ignore_clock_latency -from [get_ports scan_enable] -to [get_clocks mgmt_clk]
 }

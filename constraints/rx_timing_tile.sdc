@@ -100,7 +100,12 @@ set_output_delay {*}$outside -min $phase_delay [get_ports outer_phase_out*]
 # Scan
 # Chains link tile to tile through the north band like the exchange, so the
 # scan ports keep the same 40 ps of minimum delay each.
-set_input_delay  {*}$outside -max [expr {$period / 2}] [get_ports {scan_enable scan_in*}]
+# With scan_enable free in the flow, it reaches every scan mux and clock
+# gate at 1 GHz, a path that only shift has, at 10 ns. The flow gives it
+# 100 ps so that its fanout tree is not sized for half a cycle.
+set enable_delay [expr {$sdc_mode eq "flow" ? 100 : $period / 2}]
+set_input_delay  {*}$outside -max $enable_delay        [get_ports scan_enable]
+set_input_delay  {*}$outside -max [expr {$period / 2}] [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0                    [get_ports scan_enable]
 set_input_delay  {*}$outside -min $link_hold_delay     [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports scan_out*]

@@ -16,16 +16,23 @@ it.
 ==== ====================== ======== ============================================ ============================================ ========================================
 ID   Title                  Severity Failing case                                 Fix                                          Covered by
 ==== ====================== ======== ============================================ ============================================ ========================================
-D1   East end loop takes    serious  With both row ends looping the S bus, tile   Both ends loop the early bus, and B1 reverse bench runs workload and cases, lanes 14
-     the wrong bus                   7's inner R holds lanes 16 and 17 of the     gets a strip register, so it counts two      to 17 and 30 to 1 at both slip values
-                                     wrong cycle, so lanes 14 and 15 fail every   registers like a normal link.
-                                     cycle.
-D2   Nothing centres the    serious  At a 20 ppm offset a frequency word from the The frequency word is formed from the phase  bench run lock from +0.95 with no wrap
-     accumulator                     error integrator leaves a phase ramp and a   word, so lock drives the accumulator and the after acquisition, model/loop_study.py
-                                     two-sample slip every few thousand cycles.   loop integrator to zero (see D10).
-D3   Clock gating defeats   serious  A reset held during idle reaches no gated    Every gate enable includes the reset. The    bench runs idle, core_reset and
-     the reset                       register, and on wake-up stale errors reach  error path to the integrator is ungated and  both_resets, four-state reset check
-                                     the integrator.                              carries 0 while invalid.
+D1   East end loop takes    serious  With both row ends looping the S bus, tile   Both ends loop the early bus, and B1 reverse bench run workload, every lane against
+     the wrong bus                   7's inner R holds lanes 16 and 17 of the     gets a strip register, so it counts two      the model in every cycle, and its link
+                                     wrong cycle, so lanes 14 and 15 fail every   registers like a normal link.                check of at least 100 cycles at s = 0
+                                     cycle.                                                                                    and 100 at s = -1 with m above 0 (lanes
+                                                                                                                               14 to 17 and 30 to 1); cases wrap_up and
+                                                                                                                               wrap_down
+D2   Nothing centres the    serious  At a 20 ppm offset a frequency word from the The frequency word is formed from the phase  bench run lock, PHASE read as +0.95
+     accumulator                     error integrator leaves a phase ramp and a   word, so lock drives the accumulator and the before the bins turn valid, acquisition
+                                     two-sample slip every few thousand cycles.   loop integrator to zero (see D10).           check, SLIP_COUNT unchanged from
+                                                                                                                               acquisition to the end, FREQ and final
+                                                                                                                               timing error checks; model/loop_study.py
+D3   Clock gating defeats   serious  A reset held during idle reaches no gated    Every gate enable includes the reset. The    bench run idle, core reset held while
+     the reset                       register, and on wake-up stale errors reach  error path to the integrator is ungated and  idle after random traffic and loop
+                                     the integrator.                              carries 0 while invalid.                     state, out_* and every register at reset
+                                                                                                                               values, wake-up against the model; runs
+                                                                                                                               core_reset and both_resets; four-state
+                                                                                                                               reset check
 D4   Long-path table short  serious  B2 next with real clock-to-Q, OCV and skew   Edge-local early and S registers, LVT port   placed tile timing of the feedthrough
      by 200 ps                       sums to about 970 ps, or 1,035 ps with RVT   flip-flops and feedthrough buffers, 60 ps    crossing, flat timing of the long links
                                      flip-flops and small port buffers.           per crossing, and a table rebuilt with OCV.
@@ -35,14 +42,17 @@ D5   Tile skew limit leaves serious  A tile at its 80 ps limit plus 40 ps of OCV
 D6   IR drop split on the   serious  The top mesh with one source per bump drops  Split as 0.5% in the tile and 2.5% at the    ir at both levels
      wrong level                     about 2.1%, over a 2% top share.             top, with the bumps as several points under
                                                                                   each pad.
-D7   Burst edges read       minor    In the first valid cycle lane 0 reads the    Samples of invalid cycles read as 0, and     bench run bursts and case bursts
-     outside the burst               previous burst's lanes 30 and 31.            valid bits come from ungated registers.
+D7   Burst edges read       minor    In the first valid cycle lane 0 reads the    Samples of invalid cycles read as 0, and     bench run bursts, at least 20
+     outside the burst               previous burst's lanes 30 and 31.            valid bits come from ungated registers.      single-cycle and 20 longer bursts with
+                                                                                                                               garbage in invalid cycles, every lane
+                                                                                                                               against the model; case bursts
 D8   Neighbour hold margin  minor    An S to R link has about 62 ps of minimum    25 ps between neighbours, and at least 40 ps hold at FF on every tile link in flat
      below the allowed skew          delay at FF, which covers only 28 ps of      of minimum internal delay on each S and R    timing
                                      clock difference.                            port.
-D9   Strip leaves reset     minor    A mid-traffic core reset clears the B2 strip The strip's control resets from the          bench run core_reset, first valid cycle
-     before the tiles                register two cycles before the tiles, so     broadcast stage, and its link registers have after the reset
-                                     lanes 0 and 1 take zeros while valid.        no reset.
+D9   Strip leaves reset     minor    A mid-traffic core reset clears the B2 strip The strip's control resets from the          bench run core_reset, five core resets
+     before the tiles                register two cycles before the tiles, so     broadcast stage, and its link registers have alone in traffic, the sample of the
+                                     lanes 0 and 1 take zeros while valid.        no reset.                                    fifth edge scored and the waiting access
+                                                                                                                               moved at the first ready edge after each
 D10  Frequency loop from an serious  With the frequency word an integral of the   The frequency word is a proportional plus    bench run lock with the ADC rate
      integral alone                  phase word alone, the loop holds two         integral term of the phase word (KFP and     following freq_word, model/loop_study.py
                                      integrators with no damping and oscillates   KFI).                                        with the integral-only loop

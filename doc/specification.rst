@@ -399,6 +399,17 @@ root, so 5% OCV on about 400 ps of insertion already costs 40 ps. The design
 targets are therefore 55 ps within a tile and 10 ps between the H-tree's
 leaves, both at SS with derates, and 25 ps between neighbouring tiles.
 
+The H-tree is built by script in the north band. Its root buffer (BUFx16f)
+sits at the strip's middle. Each half of the row, each group of four tiles and
+each pair of tiles has its branch buffer at its middle (BUFx12f, and BUFx8 for
+a pair, which drives the two tile clock pins), so every leaf sees the same
+buffers and the same wire. Spans longer than 60 um get BUFx12f repeaters at
+equal steps one row above the branch buffers. The strip's clk registers hang
+on one more buffer at the root, get a tree of their own, and are delayed by a
+chain of BUFx4f cells until their mean arrival at SS is within 8 ps of the
+tiles' pins plus the insertion that the tile's slow view states. The tile's
+own tree is built from its clock pin with sink clusters of 20 within 30 um.
+
 Port budgets count from the mean clock arrival at the port registers. The chip
 clock that launches the ADC samples and bins and captures the outputs must
 arrive balanced to the block's insertion delay, with the tolerance given in the

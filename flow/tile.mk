@@ -79,7 +79,7 @@ $(TILE)/2_2_pdn.odb: $(TILE)/stamps/pdn.sha
 	$(call tile_run,$@,flow/tile/pdn.tcl,$(TILE)/2_2_pdn.log)
 
 $(TILE)/stamps/scan.sha: $(TILE)/2_2_pdn.odb tile-force
-	@$(TILE_STAMP) $@ $< flow/tile/scan_swap.tcl flow/tile/settings.tcl
+	@$(TILE_STAMP) $@ $< flow/tile/scan_swap.tcl flow/common/scan.tcl flow/tile/settings.tcl
 
 $(TILE)/2_3_scan.odb: $(TILE)/stamps/scan.sha
 	$(call tile_run,$@,flow/tile/scan_swap.tcl,$(TILE)/2_3_scan.log)
@@ -92,13 +92,13 @@ tile-scan: $(TILE)/2_3_scan.odb
 # 3 Placement
 # ----------------------------------------------------------------------------
 $(TILE)/stamps/global.sha: $(TILE)/2_3_scan.odb tile-force
-	@$(TILE_STAMP) $@ $< flow/tile/global_place.tcl flow/tile/scan_stitch.tcl $(TILE_COMMON) $(TILE_SDC)
+	@$(TILE_STAMP) $@ $< flow/tile/global_place.tcl flow/tile/scan_stitch.tcl flow/common/scan.tcl $(TILE_COMMON) $(TILE_SDC)
 
 $(TILE)/3_1_global.odb: $(TILE)/stamps/global.sha
 	$(call tile_run,$@,flow/tile/global_place.tcl,$(TILE)/3_1_global.log)
 
 $(TILE)/stamps/place.sha: $(TILE)/3_1_global.odb tile-force
-	@$(TILE_STAMP) $@ $< flow/tile/place.tcl flow/tile/feedthrough.tcl flow/tile/port_registers.tcl $(TILE_COMMON) $(TILE_SDC)
+	@$(TILE_STAMP) $@ $< flow/tile/place.tcl flow/tile/feedthrough.tcl flow/tile/port_registers.tcl flow/common/repair.tcl $(TILE_COMMON) $(TILE_SDC)
 
 $(TILE)/3_place.odb: $(TILE)/stamps/place.sha
 	$(call tile_run,$@,flow/tile/place.tcl,$(TILE)/3_place.log)
@@ -120,7 +120,7 @@ $(TILE)/4_1_tree.odb: $(TILE)/stamps/tree.sha
 	$(call tile_run,$@,flow/tile/cts.tcl,$(TILE)/4_1_tree.log)
 
 $(TILE)/stamps/cts.sha: $(TILE)/4_1_tree.odb tile-force
-	@$(TILE_STAMP) $@ $< flow/common/cts_repair.tcl flow/tile/port_hold.tcl $(TILE_STAGE)
+	@$(TILE_STAMP) $@ $< flow/common/cts_repair.tcl flow/common/repair.tcl flow/tile/port_hold.tcl $(TILE_STAGE)
 
 $(TILE)/4_cts.odb: $(TILE)/stamps/cts.sha
 	$(call tile_run,$@,flow/common/cts_repair.tcl,$(TILE)/4_cts.log,$(call TILE_LEVEL,$(TILE)/4_1_tree.odb,$@))

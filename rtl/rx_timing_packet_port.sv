@@ -81,8 +81,10 @@ module rx_timing_packet_port (
     end else begin
       case (state)
         TAKE_HEADER: begin
-          if (in_move) begin
-            state <= mgmt_in_data[31:28] == OPCODE_WRITE ? TAKE_DATA : RAISE_REQUEST;
+          if (in_move && mgmt_in_data[31:28] == OPCODE_WRITE) begin
+            state <= TAKE_DATA;
+          end else if (in_move) begin
+            state <= RAISE_REQUEST;
           end
         end
         TAKE_DATA: begin

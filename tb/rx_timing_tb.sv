@@ -169,6 +169,9 @@ module rx_timing_tb;
   longint                checked_valid_cycles;
   longint                slip_zero_cycles;
   longint                slip_minus_cycles;
+  longint                link_cycles [2];
+  longint                fifth_edge;
+  longint                fifth_edge_cycles;
   bit                    mu_seen [256];
   longint                first_valid_edge;
   longint                last_valid_edge;
@@ -213,6 +216,7 @@ module rx_timing_tb;
   int        burst_left [2];
   int        gap_left_of [2];
   longint    bursts_of_one, gaps_of_one;
+  longint    bursts_of_several;
   bit        previous_adc_valid;
   int        previous_burst_length;
   int        previous_gap_length;
@@ -368,6 +372,7 @@ module rx_timing_tb;
     end
     hard_reset = !rst_n;
     dropping   = !rst_n || rst_high_edges <= 4;
+    if (rst_high_edges == 5) fifth_edge = edge_count;
     judge_this = !(!rst_n && rst_low_edges <= 4);
 
     // outputs after the previous edge
@@ -391,6 +396,7 @@ module rx_timing_tb;
     // burst statistics of the samples at this edge
     if (adc_valid && !previous_adc_valid && previous_gap_length == 1) gaps_of_one++;
     if (!adc_valid && previous_adc_valid && previous_burst_length == 1) bursts_of_one++;
+    if (!adc_valid && previous_adc_valid && previous_burst_length > 1) bursts_of_several++;
     previous_burst_length = adc_valid ? previous_burst_length + 1 : 0;
     previous_gap_length   = adc_valid ? 0 : previous_gap_length + 1;
     previous_adc_valid    = adc_valid;
@@ -449,6 +455,11 @@ module rx_timing_tb;
       checked_valid_cycles++;
       if (cands[0].acc_history[8][23]) slip_minus_cycles++;
       else slip_zero_cycles++;
+      // with m = 0 a lane returns x_0 alone, so only m above 0 reads every link
+      if (mu_of(cands[0].acc_history[8]) != 0 && sample_valid_ring[slot(cycle_edge - 1)] &&
+          sample_valid_ring[slot(cycle_edge + 1)])
+        link_cycles[cands[0].acc_history[8][23]]++;
+      if (cycle_edge == fifth_edge) fifth_edge_cycles++;
       mu_seen[mu_of(cands[0].acc_history[8])] = 1'b1;
       if (first_valid_edge < 0) first_valid_edge = edge_count;
       last_valid_edge = edge_count;
@@ -722,6 +733,7 @@ module rx_timing_tb;
   int          reserved_noise;
   longint      requests_done;
   longint      requests_aborted;
+  longint      first_ready_moves;
 
   function automatic request_t make_request(logic [3:0] opcode, logic [7:0] address, logic [31:0] data);
     request_t r;
@@ -802,7 +814,8 @@ module rx_timing_tb;
       in_move  = mgmt_in_valid && mgmt_in_ready === 1'b1;
       out_move = mgmt_out_valid === 1'b1 && mgmt_out_ready;
 
-      // ready
+      // ready, and headers taken at its first edge after a reset
+      if (in_move && !ready_risen && word_index == 0) first_ready_moves++;
       if (mgmt_in_ready === 1'b1) ready_risen = 1'b1;
       if (mgmt_in_ready !== 1'b0 && mgmt_in_ready !== 1'b1)
         fail("mgmt_in_ready is unknown after reset");
@@ -1056,6 +1069,25 @@ module rx_timing_tb;
     expect_register(ADDR_GAINS, GAINS_RESET);
   endtask
 
+  // Reads a register every interval until it shows its limit, which must then hold
+  task automatic drive_to_limit(input logic [7:0] address, input logic [31:0] limit,
+                                input int interval, input int reads);
+    logic [31:0] value;
+    int          count;
+    count = 0;
+    value = 32'h0;
+    while (value !== limit) begin
+      if (count == reads)
+        fail($sformatf("register 0x%02h reads 0x%08h after %0d cycles, short of its limit 0x%08h",
+                       address, value, reads * interval, limit));
+      cycles(interval);
+      reg_read(address, value);
+      count++;
+    end
+    cycles(200);
+    expect_register(address, limit);
+  endtask
+
   function automatic logic [31:0] random_phase();
     return 32'($urandom) & 32'h00FF_FFFF;
   endfunction
@@ -1104,6 +1136,12 @@ module rx_timing_tb;
     if (valid_out_count != span)
       fail($sformatf("%0d valid output cycles over %0d cycles of sustained input", valid_out_count, span));
     check_slip_coverage(100);
+
+    // lanes 14 to 17 and 30 to 1 read across the tile links
+    say($sformatf("links: %0d cycles at slip 0 and %0d at slip -1 with m above 0 and both neighbour cycles valid",
+                  link_cycles[0], link_cycles[1]));
+    if (link_cycles[0] < 100 || link_cycles[1] < 100)
+      fail("the link lanes were not scored in 100 cycles at each slip value with m above 0");
   endtask
 
   task automatic check_slip_coverage(int minimum);
@@ -1154,6 +1192,39 @@ module rx_timing_tb;
     adc_mode = ADC_WAVE;
     bin_mode = BIN_TRACK;
     cycles(200);
+
+    // core reset held while idle, from a random loop and data state
+    random_traffic_state();
+    reg_write(ADDR_PHASE, random_phase());
+    reg_write(ADDR_GAINS, gains_word(int'($urandom_range(6, 2)), int'($urandom_range(14, 8)),
+                                     int'($urandom_range(12, 8)), int'($urandom_range(22, 18))));
+    cycles(int'($urandom_range(300, 150)));
+    adc_mode = ADC_QUIET;
+    bin_mode = BIN_QUIET;
+    cycles(int'($urandom_range(40, 12)));
+    reg_read(ADDR_INTEG, held_before[ADDR_INTEG]);
+    if (out_bus === '0 || held_before[ADDR_INTEG] === 32'h0)
+      fail("out_* or the loop integrator was 0 before the reset, so the reset would show nothing");
+    #(clk_period * $urandom_range(100) / 100.0);
+    hold_resets(1'b1, 1'b0, int'($urandom_range(40)));
+    cycles(60);
+    if (out_bus !== '0 || out_valid !== 1'b0 || freq_word !== 16'h0)
+      fail("out_*, out_valid or freq_word not 0 while idle after the core reset");
+    expect_reset_registers();
+    for (int a = ADDR_PHASE; a <= ADDR_FREQ_INTEG; a++) expect_register(8'(a), 32'h0);
+    cycles(100);
+
+    // wake-up
+    adc_mode        = ADC_WAVE;
+    bin_mode        = BIN_TRACK;
+    adc_bursts      = 1'b0;
+    bin_bursts      = 1'b0;
+    partial_percent = 0;
+    cycles(300);
+    read_all_registers();
+    adc_mode = ADC_QUIET;
+    bin_mode = BIN_QUIET;
+    cycles(20);
   endtask
 
   // ==========================================================================
@@ -1174,6 +1245,7 @@ module rx_timing_tb;
     bin_noise = 4;
     reg_write(ADDR_PHASE, 32'h0079_9999);
     cycles(20);
+    expect_register(ADDR_PHASE, 32'h0079_9999);
     synth_drift = 0.0;
     foreach (drift_ring[i]) drift_ring[i] = 0.0;
     bin_mode   = BIN_TRACK;
@@ -1236,10 +1308,11 @@ module rx_timing_tb;
     adc_mode = ADC_QUIET;
     bin_mode = BIN_QUIET;
     cycles(30);
-    say($sformatf("bursts: %0d single-cycle bursts, %0d single-cycle gaps", bursts_of_one, gaps_of_one));
-    if (bursts_of_one < 20 || gaps_of_one < 20)
-      fail($sformatf("too few single-cycle bursts (%0d) or gaps (%0d) in %0d cycles with %0d valid outputs",
-                     bursts_of_one, gaps_of_one, edge_count, checked_valid_cycles));
+    say($sformatf("bursts: %0d single-cycle bursts, %0d longer bursts, %0d single-cycle gaps",
+                  bursts_of_one, bursts_of_several, gaps_of_one));
+    if (bursts_of_one < 20 || bursts_of_several < 20 || gaps_of_one < 20)
+      fail($sformatf("too few single-cycle bursts (%0d), longer bursts (%0d) or single-cycle gaps (%0d) in %0d cycles with %0d valid outputs",
+                     bursts_of_one, bursts_of_several, gaps_of_one, edge_count, checked_valid_cycles));
     check_slip_coverage(20);
   endtask
 
@@ -1250,7 +1323,11 @@ module rx_timing_tb;
     logic [31:0] value;
     int          id;
     bit          completed;
+    longint      fifth_before;
+    longint      moves_before;
 
+    fifth_before = fifth_edge_cycles;
+    moves_before = first_ready_moves;
     adc_mode  = ADC_WAVE;
     bin_mode  = BIN_TRACK;
     bin_noise = 8;
@@ -1306,6 +1383,14 @@ module rx_timing_tb;
     adc_mode = ADC_QUIET;
     bin_mode = BIN_QUIET;
     cycles(20);
+
+    // every reset scored its fifth-edge sample and served its waiting access
+    say($sformatf("core_reset: %0d fifth-edge cycles scored, %0d headers moved at the first ready edge",
+                  fifth_edge_cycles - fifth_before, first_ready_moves - moves_before));
+    if (fifth_edge_cycles - fifth_before < 5)
+      fail("the sample at the fifth edge after a core reset was not scored after every reset");
+    if (first_ready_moves - moves_before < 5)
+      fail("an access waiting at the port did not move at the first ready edge after every core reset");
   endtask
 
   // ==========================================================================
@@ -1489,6 +1574,33 @@ module rx_timing_tb;
     if (windows_with_wrap < 3) fail("too few counter reads met a wrap");
     reg_write(ADDR_CONTROL, 32'h6);
     reg_write(ADDR_GAINS, GAINS_RESET);
+
+    // both integrators at both limits
+    adc_mode = ADC_QUIET;
+    reg_write(ADDR_GAINS, gains_word(0, 0, 12, 24));
+    push_sign = 1;
+    reg_write(ADDR_CONTROL, 32'h2);
+    drive_to_limit(ADDR_INTEG, 32'h7FFF_FFFF, 1000, 12);
+    push_sign = -1;
+    reg_write(ADDR_CONTROL, 32'h2);
+    drive_to_limit(ADDR_INTEG, 32'h8000_0000, 1000, 12);
+
+    // A zero error sum with the integrator cleared holds the accumulator, so
+    // the frequency integrator takes the same phase at every update.
+    bin_mode  = BIN_SMALL;
+    bin_noise = 0;
+    reg_write(ADDR_GAINS, GAINS_RESET);
+    reg_write(ADDR_CONTROL, 32'h2);
+    reg_write(ADDR_PHASE, 32'h007F_FFFF);
+    drive_to_limit(ADDR_FREQ_INTEG, 32'h7FFF_FFFF, 4000, 20);
+    expect_register(ADDR_FREQ, 32'hFFFF_8000);
+    reg_write(ADDR_CONTROL, 32'h2);
+    reg_write(ADDR_PHASE, 32'h0080_0000);
+    drive_to_limit(ADDR_FREQ_INTEG, 32'h8000_0000, 4000, 20);
+    expect_register(ADDR_FREQ, 32'h0000_7FFF);
+    reg_write(ADDR_CONTROL, 32'h6);
+    reg_write(ADDR_PHASE, 32'h0);
+    adc_mode = ADC_WAVE;
 
     // small KFP and KFI
     // The reset shifts keep the low bits of acc and fint out of freq_word, so
@@ -1710,6 +1822,9 @@ module rx_timing_tb;
     checked_valid_cycles  = 0;
     slip_zero_cycles      = 0;
     slip_minus_cycles     = 0;
+    link_cycles           = '{0, 0};
+    fifth_edge            = -1;
+    fifth_edge_cycles     = 0;
     foreach (mu_seen[i]) mu_seen[i] = 1'b0;
     first_valid_edge      = -1;
     last_valid_edge       = -1;
@@ -1733,6 +1848,7 @@ module rx_timing_tb;
     gap_left_of           = '{0, 0};
     bursts_of_one         = 0;
     gaps_of_one           = 0;
+    bursts_of_several     = 0;
     previous_adc_valid    = 1'b0;
     previous_burst_length = 0;
     previous_gap_length   = 0;
@@ -1774,6 +1890,7 @@ module rx_timing_tb;
     reserved_noise        = 0;
     requests_done         = 0;
     requests_aborted      = 0;
+    first_ready_moves     = 0;
 
     scan_in        = '0;
     adc_bus        = '0;
@@ -1787,6 +1904,7 @@ module rx_timing_tb;
     case (test_name)
       "workload":    limit = 12000.0;
       "lock":        limit = 16000.0;
+      "packets":     limit = 200000.0;
       "cases":       limit = 200000.0;
       default:       limit = 20000.0;
     endcase

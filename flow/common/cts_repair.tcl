@@ -11,20 +11,16 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Setup, LVT first
 # ----------------------------------------------------------------------------
-# SLVT is held back until LVT alone leaves setup misses, to keep its share low.
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-if {[sta::worst_slack_cmd max] < 0} {
-    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    set_dont_use $dont_use_cells
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-}
+source flow/common/repair.tcl
+repair_setup_lvt_first $setup_margin
 
 # ----------------------------------------------------------------------------
 # Hold, port paths first
 # ----------------------------------------------------------------------------
 port_repair
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set hold_options {}
+if {[info exists hold_buffer_percent]} { lappend hold_options -max_buffer_percent $hold_buffer_percent }
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}$hold_options
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -2,9 +2,9 @@
 # eco.tcl : last timing repair on a routed level, by same-footprint swaps
 # ============================================================================
 
-# Timing is read from extracted parasitics. Setup misses are repaired by
-# swapping cells for faster ones of the same footprint (the Vt flavours),
-# so no wire moves. The swaps are written out and applied by eco_apply.tcl
+# Timing is read from extracted parasitics. Setup and hold misses are
+# repaired by swapping cells for faster or slower ones of the same footprint
+# (the Vt flavours), so no wire moves. The swaps are written out and applied by eco_apply.tcl
 # to a fresh copy of the routed database, because extraction drops the
 # router's patches from the one read here.
 
@@ -21,37 +21,82 @@ puts [format "ECO: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $h
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
-# Each round swaps the LVT data cells on the failing paths for their SLVT
-# twins. Clock tree cells, flops, hold buffers and port padding keep their
-# flavour, since a faster one there costs hold. repair_timing with
-# -match_cell_footprint crashed on this database (signal 11).
-proc swap_round {} {
+# Clock tree cells and flops keep their flavour. Hold buffers and port
+# padding take part, held by the same margins. repair_timing with
+# -match_cell_footprint crashed on these databases (signal 11).
+proc faster_twin {master} {
+    if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} { return ${base}_ASAP7_75t_L }
+    if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_SL }
+    return ""
+}
+
+proc slower_twin {master} {
+    if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} { return ${base}_ASAP7_75t_L }
+    if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_R }
+    return ""
+}
+
+# Worst slack of a kind (max at SS, min at FF) through any pin of the cell
+proc slack_through {cell kind} {
+    set corner [expr {$kind eq "max" ? "slow" : "fast"}]
+    set worst 1.0
+    foreach end [find_timing_paths -scenes $corner -path_delay $kind \
+            -through [get_pins -of_objects [get_cells [$cell getName]]] -group_path_count 1] {
+        set worst [expr {min($worst, [$end slack])}]
+    }
+    return $worst
+}
+
+# One round on the failing paths of a kind: max (setup) swaps to the next
+# faster flavour and keeps a swap only where hold through the cell keeps its
+# margin, min (hold) swaps to the next slower one and keeps it only where
+# setup does.
+proc swap_round {kind} {
     set db [ord::get_db]
-    set swapped 0
-    foreach end [find_timing_paths -scenes slow -path_delay max -group_path_count $::eco_paths \
+    set corner [expr {$kind eq "max" ? "slow" : "fast"}]
+    set candidates {}
+    foreach end [find_timing_paths -scenes $corner -path_delay $kind -group_path_count $::eco_paths \
             -endpoint_path_count 1 -slack_max 0] {
         foreach pin [[$end path] pins] {
             set cell [sta::sta_to_db_inst [$pin instance]]
-            if {$cell eq "NULL"} continue
-            set name [$cell getName]
-            set master [[$cell getMaster] getName]
-            if {[$cell isDoNotTouch] || [regexp {^(clkbuf|clkload|hold|capture_pad|ft_)} $name]} continue
-            if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [regexp {^(SDF|DFF|ICG|TAP)} $base]} continue
-            set twin [$db findMaster ${base}_ASAP7_75t_SL]
-            if {$twin eq "NULL"} continue
-            $cell swapMaster $twin
+            if {$cell ne "NULL" && [lsearch -exact $candidates $cell] < 0} { lappend candidates $cell }
+        }
+    }
+
+    # Paths are gathered first, since a swap invalidates those still held.
+    set swapped 0
+    foreach cell $candidates {
+        set name [$cell getName]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(clkbuf|clkload|ft_)} $name] || [regexp {^(SDF|DFF|ICG|TAP)} $master]} continue
+        set twin_name [expr {$kind eq "max" ? [faster_twin $master] : [slower_twin $master]}]
+        if {$twin_name eq "" || [string match *DF*_SL $twin_name]} continue
+        set twin [$db findMaster $twin_name]
+        if {$twin eq "NULL"} continue
+        set untouchable [$cell isDoNotTouch]
+        if {$untouchable} { $cell setDoNotTouch 0 }
+        $cell swapMaster $twin
+        set kept [slack_through $cell [expr {$kind eq "max" ? "min" : "max"}]]
+        if {$kept < $::eco_margin} {
+            $cell swapMaster [$db findMaster $master]
+        } else {
             incr swapped
         }
+        if {$untouchable} { $cell setDoNotTouch 1 }
     }
     return $swapped
 }
 
+set eco_margin 2e-12
 set eco_paths  200
 set eco_rounds 20
-for {set round 0} {$round < $eco_rounds && [sta::worst_slack_cmd max] < 0} {incr round} {
-    set swapped [swap_round]
-    puts [format "ECO: round %d, %d cells to SLVT, setup WNS %.1f ps" $round $swapped [expr {[sta::worst_slack_cmd max] * 1e12}]]
-    if {!$swapped} break
+foreach {kind label} {max setup min hold} {
+    for {set round 0} {$round < $eco_rounds && [sta::worst_slack_cmd $kind] < 0} {incr round} {
+        set swapped [swap_round $kind]
+        puts [format "ECO: %s round %d, %d cells swapped, WNS %.1f ps" $label $round $swapped \
+            [expr {[sta::worst_slack_cmd $kind] * 1e12}]]
+        if {!$swapped} break
+    }
 }
 
 set swaps {}

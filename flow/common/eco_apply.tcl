@@ -15,7 +15,10 @@ foreach line [split [read $in] \n] {
     set inst [$block findInst $name]
     set master [$db findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} { utl::error FLW 71 "cannot swap $name to $master_name" }
+    set untouchable [$inst isDoNotTouch]
+    if {$untouchable} { $inst setDoNotTouch 0 }
     if {![$inst swapMaster $master]} { utl::error FLW 72 "$name does not take $master_name in place" }
+    if {$untouchable} { $inst setDoNotTouch 1 }
     incr applied
 }
 close $in

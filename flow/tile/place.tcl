@@ -25,14 +25,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Timing repair, LVT first
 # ----------------------------------------------------------------------------
-# SLVT is held back until LVT alone leaves setup misses, to keep its share low.
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-if {[sta::worst_slack_cmd max] < 0} {
-    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    set_dont_use $dont_use_cells
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-}
+source flow/common/repair.tcl
+repair_setup_lvt_first $setup_margin
 
 # Hold is left to the clock tree stage: the padding on the port paths
 # depends on where the tree puts the port registers against the mean.

@@ -48,7 +48,9 @@ set pin_strap_clearance  0.100
 set rail_width           0.018
 set m5_strap_width       0.120
 set m5_strap_spacing     0.072
-set m5_strap_pitch       5.400
+# Straps every 5.4 um dropped 0.52% at the port buffers of the east edge,
+# over the tile's 0.5% share (run record tile-signoff), so M5 has twice as many.
+set m5_strap_pitch       2.700
 set m5_strap_offset      0.300
 set m6_strap_width       0.288
 set m6_strap_spacing     0.096

@@ -179,7 +179,11 @@ detailed_placement
 # Strip balanced to the tiles
 # ----------------------------------------------------------------------------
 # The target is the mean arrival at the tiles' pins plus the insertion that
-# the tile's slow view states for its registers.
+# the tile's view states for its registers, at FF. The delay chain and the
+# H-tree scale differently between corners, and at FF, where hold binds,
+# a strip early against the tiles' registers leaves the block's inputs
+# into the tiles short of hold. The slow corner then sees the strip a few
+# ps early, which the long links can carry.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # The view states the earliest and latest register arrival behind its
@@ -206,7 +210,7 @@ if {[info exists ::env(TOP_TILE_INSERTION_PS)]} {
     set tile_insertion [expr {$::env(TOP_TILE_INSERTION_PS) * 1e-12}]
     puts "CTS: tile insertion $::env(TOP_TILE_INSERTION_PS) ps as given, not from the view"
 } else {
-    set tile_insertion [view_insertion $tile_lib_slow]
+    set tile_insertion [view_insertion $tile_lib_fast]
 }
 
 proc pin_arrival {pin} {
@@ -218,14 +222,14 @@ proc leaf_mean {} {
     set sum 0.0
     foreach leaf $::leaves {
         set vertex [lindex [[sta::find_pin [[[lindex $leaf 1] getInst] getName]/clk] vertices] 0]
-        set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]}]
+        set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] clk $::balance_corner]}]
     }
     return [expr {$sum / [llength $::leaves]}]
 }
 proc strip_mean {} {
     set latencies [dict get [::clock_arrival::latencies [list $::tile_master]] clk]
     set sum 0.0
-    dict for {pin corners} $latencies { set sum [expr {$sum + [dict get $corners slow]}] }
+    dict for {pin corners} $latencies { set sum [expr {$sum + [dict get $corners $::balance_corner]}] }
     return [expr {$sum / [dict size $latencies]}]
 }
 

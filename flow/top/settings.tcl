@@ -99,11 +99,12 @@ set threads              4
 # Timing repair
 # ----------------------------------------------------------------------------
 # The strip is synthesized in LVT, and repair may swap cells to SLVT as in
-# the tiles. The clocks, and the tiles' own views, are still ideal, so hold is
-# repaired only to a small margin. At 20 ps every sample and bin input
-# (16 to 18 ps at FF) took a hold buffer in the bands, about 1,450 in all.
+# the tiles. Hold is repaired after the trees, to a small margin: at 10 ps
+# nearly every sample and bin input took a hold buffer in the bands, 2,490
+# in all, and the bands could not hold them.
 set setup_margin         0
-set hold_margin          10
+set hold_margin          3
+set hold_buffer_percent  40
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -121,7 +122,8 @@ set clock_buffers        {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_
 set clock_cluster_size   20
 set clock_cluster_diameter 30
 set balance_buffer       BUFx4f_ASAP7_75t_L
-set balance_step_ps      8
+set balance_corner       fast
+set balance_step_ps      5
 set balance_rounds       40
 
 # ----------------------------------------------------------------------------
