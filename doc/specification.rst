@@ -495,8 +495,12 @@ flip-flop. Every tile has four chains with their ports on its north edge, and
 the top concatenates them through the north band into eight top-level chains,
 with one more chain for the strip's ``clk`` registers and one for its
 ``mgmt_clk`` registers. The reset synchronizers use asynchronous-reset
-flip-flops outside the chains. The clock gates' test enables are driven by
-``scan_enable``, so every gated register shifts.
+flip-flops outside the chains, and the two-flop crossing synchronizers stay
+out too, so that no chain ends on a first stage. The clock gates' test
+enables are driven by ``scan_enable``, so every gated register shifts. The
+tile's chains hold 508 or 509 flip-flops each, the top's chains 0 to 7 hold
+4,064 to 4,072 through eight tiles, chain 8 holds the strip's 790 ``clk``
+flip-flops and chain 9 its 124 ``mgmt_clk`` flip-flops.
 
 10. Verification
 ================
@@ -511,3 +515,12 @@ wraps in both directions, bursts of one and several cycles, each reset alone in
 mid-traffic with an access in the first cycle after it ends, both resets
 together at their minimum lengths from a random start, and the packet port
 with colliding requests.
+
+11. RTL freeze
+==============
+
+The RTL was frozen at commit c8abc20, whose last RTL change wrote the packet
+port's header decode as an if/else so that Icarus compiles it. After freeze an
+RTL change needs a reason from a report, a review or a failing test, stated
+in its commit. Coverage (90% of lines and branches, at both levels) runs in
+CI from freeze on.

@@ -4,7 +4,8 @@ Runs
 
 The next table lists every run that decided something, newest last. Slack is
 in ps at SS for setup and at FF for hold, with 5% OCV derates and an ideal
-clock until a clock tree exists. Area is the cell area without taps. Overflow
+clock until a clock tree exists. Figures of the tile-final runs are the
+sign-off command's own. Area is the cell area without taps. Overflow
 and DRC are given once a run reaches global and detailed routing.
 
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================
@@ -19,4 +20,13 @@ tile-place 3 placement   -23.6     -2,826    -0.4      n/a        n/a    3,370  
 top-place    placement   -59.0     -828      +2.9      n/a        n/a    859 (strip)  folded floorplan, fenced strip
 top-place 2  placement   +7.3      0         +9.8      n/a        n/a    strip, SLVT  repair on both corners, scan ports 100 ps
                                                                                       in func mode
+tile-cts 1   clock tree  -111.6    not read  +1.3      n/a        n/a    n/a          tree built; capture ports miss with the
+                                                                                      115 / 95 ps budgets
+tile-cts 2   clock tree  -82.7     not read  +1.1      n/a        n/a    n/a          hold pads after the tree only; 140 / 130
+tile-cts 3   global      -4.2      not read  +0.8      0          n/a    n/a          140 / 220 ps budgets with clock OCV
+             route
+tile-final 1 routed, ECO  -3.6      -3.6      +1.6      0          0      3,506        every check ran; slack and IR (0.536%)
+                                                                                      open, M5 straps halved
+tile-final 2 routed, ECO  -0.2      -0.2      +1.3      0          0      3,479        IR passes; one launch port misses by
+                                                                                      0.16 ps
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================

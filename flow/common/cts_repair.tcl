@@ -26,7 +26,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}$hold_options
 # Legal placement
 # ----------------------------------------------------------------------------
 before_legalize
-detailed_placement
+detailed_placement {*}$legalize_options
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -56,7 +56,7 @@ proc swap_round {kind} {
     set corner [expr {$kind eq "max" ? "slow" : "fast"}]
     set candidates {}
     foreach end [find_timing_paths -scenes $corner -path_delay $kind -group_path_count $::eco_paths \
-            -endpoint_path_count 1 -slack_max 0] {
+            -endpoint_path_count 1 -slack_max $::eco_target] {
         foreach pin [[$end path] pins] {
             set cell [sta::sta_to_db_inst [$pin instance]]
             if {$cell ne "NULL" && [lsearch -exact $candidates $cell] < 0} { lappend candidates $cell }
@@ -87,11 +87,15 @@ proc swap_round {kind} {
     return $swapped
 }
 
-set eco_margin 2e-12
+set eco_margin 1e-12
+
+# Swaps go on until 3 ps remain, because sign-off's own extraction has read
+# up to 0.4 ps less slack than this session's.
+set eco_target 3e-12
 set eco_paths  200
 set eco_rounds 20
 foreach {kind label} {max setup min hold} {
-    for {set round 0} {$round < $eco_rounds && [sta::worst_slack_cmd $kind] < 0} {incr round} {
+    for {set round 0} {$round < $eco_rounds && [sta::worst_slack_cmd $kind] < $eco_target} {incr round} {
         set swapped [swap_round $kind]
         puts [format "ECO: %s round %d, %d cells swapped, WNS %.1f ps" $label $round $swapped \
             [expr {[sta::worst_slack_cmd $kind] * 1e12}]]

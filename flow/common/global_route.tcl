@@ -14,14 +14,23 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Repair on routed wire lengths
 # ----------------------------------------------------------------------------
-global_route -start_incremental
+# At the top, repair inside an incremental route stopped on a false edge
+# overflow (GRT-0228, usage 65529), so that level repairs on the first
+# route's parasitics and is then routed again whole.
+if {$route_repair_incremental} { global_route -start_incremental }
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 port_repair
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set hold_options {}
+if {[info exists hold_buffer_percent]} { lappend hold_options -max_buffer_percent $hold_buffer_percent }
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}$hold_options
 before_legalize
-detailed_placement
-global_route -end_incremental -congestion_report_file [file rootname $out]_congestion_repair.rpt
+detailed_placement {*}$legalize_options
+if {$route_repair_incremental} {
+    global_route -end_incremental -congestion_report_file [file rootname $out]_congestion_repair.rpt
+} else {
+    global_route -congestion_iterations 100 -congestion_report_file [file rootname $out]_congestion_repair.rpt
+}
 global_connect
 
 estimate_parasitics -global_routing

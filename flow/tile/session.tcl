@@ -16,3 +16,6 @@ proc port_repair {} {
 }
 
 proc before_legalize {} {}
+set legalize_options {}
+set route_repair_incremental 1
+set clock_min_layer M4

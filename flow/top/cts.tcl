@@ -12,7 +12,7 @@ source flow/common/constraints.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
 set_thread_count $threads
 
 set db    [ord::get_db]
@@ -183,7 +183,9 @@ detailed_placement
 # H-tree scale differently between corners, and at FF, where hold binds,
 # a strip early against the tiles' registers leaves the block's inputs
 # into the tiles short of hold. The slow corner then sees the strip a few
-# ps early, which the long links can carry.
+# ps early, which the long links can carry. The strip is set a little later
+# than the tiles, because the routed H-tree came out about 13 ps slower at FF
+# than its estimate, and the block's inputs into the tiles then missed hold.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # The view states the earliest and latest register arrival behind its
@@ -236,10 +238,10 @@ proc strip_mean {} {
 set record [open $build/6_clock.txt w]
 puts $record "# clock balance, written by flow/top/cts.tcl"
 for {set round 0} {$round < $balance_rounds} {incr round} {
-    set target [expr {[leaf_mean] + $tile_insertion}]
+    set target [expr {[leaf_mean] + $tile_insertion + $balance_offset_ps * 1e-12}]
     set strip  [strip_mean]
     set short  [expr {($target - $strip) * 1e12}]
-    puts $record [format "round %2d  tile registers %.1f ps  strip registers %.1f ps  short %.1f ps" \
+    puts $record [format "round %2d  target %.1f ps  strip registers %.1f ps  short %.1f ps" \
         $round [expr {$target * 1e12}] [expr {$strip * 1e12}] $short]
     if {$short < $balance_step_ps} break
     set added [insert_buffer -buffer_cell $balance_buffer -net [get_nets [$strip_net getName]] \

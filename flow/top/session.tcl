@@ -11,3 +11,12 @@ proc port_repair {} {}
 
 source flow/top/strip_group.tcl
 proc before_legalize {} { join_strip }
+
+# A buffer that repair puts on a link between tiles lands in a channel,
+# which has no rows, and the nearest band row can be 180 rows away.
+set legalize_options {-max_displacement {1000 400}}
+set route_repair_incremental 0
+
+# The H-tree's long runs stay on M5 to M7, the layers that its delay was
+# estimated on when the strip was balanced to it.
+set clock_min_layer M5

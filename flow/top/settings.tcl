@@ -123,6 +123,7 @@ set clock_cluster_size   20
 set clock_cluster_diameter 30
 set balance_buffer       BUFx4f_ASAP7_75t_L
 set balance_corner       fast
+set balance_offset_ps    10
 set balance_step_ps      5
 set balance_rounds       40
 

@@ -1,48 +1,0 @@
-==========================================
-Run tile-signoff: whole tile sign-off runs
-==========================================
-
-Run 1 was the first whole ``signoff run signoff/rx_timing_tile.toml`` on
-the routed tile (commit 94d1015, build of the tile-cts record's third
-column through detailed routing, the ECO and fill). Every check ran. The
-checks that failed did so only because their pending rows were stale
-(``nothing fails under the pending row``), apart from three:
-
-::
-
-    OPEN  slack  fail output_setup/func/SS: -0.003646 ns (at least 0),
-                 s_outer_data[0]$_DFF_P_/QN to outer_xchg_out[0]
-                 fail setup/func/SS: -0.001537 ns (at least 0),
-                 inner_xchg_in[64] to r_inner_valid$_DFF_P_/D
-    OPEN  ir     fail drop/VDD: 0.51786 % (at most 0.5), 3.62 mV at output1819 (54.621, 25.65)
-                 fail drop/VSS: 0.53643 % (at most 0.5), 3.75 mV at output1819 (54.621, 25.38)
-    OPEN  record runs/signoff.csv has no row for rx_timing_tile
-
-The figures that the run reported are listed in the next table.
-
-============================== ==================
-Figure                         Run 1
-============================== ==================
-setup WNS, SS                  -3.6 ps (1 endpoint)
-hold WNS, FF                   +1.6 ps
-clock skew                     34.4 ps
-port register skew             15.6 ps
-clock latency, SS              196.8 ps
-line and branch coverage       100%, 100%
-mutants caught                 90%, control 85%
-placed cells                   28,139
-utilization                    66.9%
-DRC, router markers            0, 0
-power, workload                17.0 mW
-IR drop                        0.536%
-============================== ==================
-
-The launch miss runs through a hold buffer (BUFx2 RVT, 48 ps at SS) that hold
-repair put after the S register, where the 40 ps hold rule leaves the launch
-side no slack. The ECO had left hold buffers and port padding alone. It now
-tries every cell on a failing path with the next faster flavour, and keeps
-the swap only where the hold slack through the cell stays above 2 ps.
-
-The drop peaks at the port buffers along the east edge, around the via
-stacks from M2 to M5, where the M5 straps stood 5.4 um apart. They were set
-2.7 um apart.
