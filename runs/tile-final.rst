@@ -63,3 +63,8 @@ the ECO's own extraction read +0.2 ps on it. The miss stays open in
 ``signoff/pending`` with its figure. A launch budget a few ps above 140 ps,
 or a launch register placed closer to its pin, would close it; the long-path
 table has 60 ps to spare.
+
+Run 3 repeated the sign-off on the tile rebuilt from commit 2c73d47 (the
+flow's shared stage scripts changed, the tile's steps did not). Every figure
+equalled run 2's, and with the miss listed the verdict was SIGNOFF OPEN:
+25 checks passed, slack open. This is the tile that the top merges.

@@ -143,15 +143,31 @@ foreach flop $scan_kept { puts $record "kept $flop" }
 close $record
 
 # The strip's chain ports had no logic before stitching, so they get their
-# port buffers here.
+# port buffers here. insert_buffer serves the input; on the output it would
+# leave the port beside the buffer, so that buffer is wired by hand.
+set db [ord::get_db]
 foreach {clock chain} $scan_chain_of_clock {
-    foreach {port side} [list "scan_in\[$chain\]" in "scan_out\[$chain\]" out] {
-        set net [[$block findBTerm $port] getNet]
-        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
-            -buffer_name scan_${side}_buffer_$chain -net_name scan_${side}_net_$chain
-        set_dont_touch [get_nets [$net getName]]
-    }
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+        -buffer_name scan_in_buffer_$chain -net_name scan_in_net_$chain
+    set_dont_touch [get_nets [$net getName]]
+
+    # The last flop's output also feeds its own logic, so the port moves to
+    # a net of its own behind the buffer.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set chain_net [$port getNet]
+    set port_net [odb::dbNet_create $block scan_out_net_$chain]
+    $port disconnect
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] scan_out_buffer_$chain]
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$pin xMin] [expr {[$pin yMin] - 2 * [[$buffer getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $port_net
+    set_dont_touch [get_nets [$port_net getName]]
 }
+global_connect
 estimate_parasitics -placement
 repair_design
 join_strip
