@@ -25,8 +25,11 @@ tile-cts 1   clock tree  -111.6    not read  +1.3      n/a        n/a    n/a    
 tile-cts 2   clock tree  -82.7     not read  +1.1      n/a        n/a    n/a          hold pads after the tree only; 140 / 130
 tile-cts 3   global      -4.2      not read  +0.8      0          n/a    n/a          140 / 220 ps budgets with clock OCV
              route
-tile-final 1 routed, ECO  -3.6      -3.6      +1.6      0          0      3,506        every check ran; slack and IR (0.536%)
+tile-final 1 route, ECO  -3.6      -3.6      +1.6      0          0      3,506        every check ran; slack and IR (0.536%)
                                                                                       open, M5 straps halved
-tile-final 2 routed, ECO  -0.2      -0.2      +1.3      0          0      3,479        IR passes; one launch port misses by
+tile-final 2 route, ECO  -0.2      -0.2      +1.3      0          0      3,479        IR passes; one launch port misses by
                                                                                       0.16 ps
+top-final    placement   -2.1      not read  -5.4      n/a        n/a    strip, SLVT  scan chains 8 and 9, hold left for the trees
+top-final    trees, ECO  +3.1      not read  -17.5     0          274    strip, SLVT  H-tree leaves 52.7 ps apart; M5 markers
+                                                                                      at tile edges; hold at FF on the inputs
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================

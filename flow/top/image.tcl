@@ -3,7 +3,8 @@
 # ============================================================================
 
 source flow/top/settings.tcl
-read_db $build/5_place.odb
+set stage [expr {[info exists ::env(TOP_IMAGE_STAGE)] ? $::env(TOP_IMAGE_STAGE) : "5_place"}]
+read_db $build/$stage.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -13,8 +14,8 @@ proc box_um {box} { return "[um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [
 # Kinds: tile, tap, port (port buffers), strip (the fenced group) and band
 # (repair and hold buffers outside the fence).
 set counts [dict create tile 0 strip 0 port 0 band 0 tap 0]
-set out [open $build/5_place_boxes.txt w]
-puts $out "# kind name x0 y0 x1 y1 in um, written by flow/top/image.tcl from $build/5_place.odb"
+set out [open $build/${stage}_boxes.txt w]
+puts $out "# kind name x0 y0 x1 y1 in um, written by flow/top/image.tcl from $build/$stage.odb"
 puts $out "die - [box_um [$block getDieArea]]"
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -33,4 +34,4 @@ foreach inst [$block getInsts] {
     puts $out "$kind [$inst getName] [box_um [$inst getBBox]]"
 }
 close $out
-puts "Image: [join [lmap {kind count} $counts {string cat $kind " " $count}] {, }] boxes written to $build/5_place_boxes.txt"
+puts "Image: [join [lmap {kind count} $counts {string cat $kind " " $count}] {, }] boxes written to $build/${stage}_boxes.txt"
