@@ -47,7 +47,7 @@ set_load 3.0 $edge_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set launch_budget   140
+set launch_budget   145
 set capture_budget  220
 set crossing_budget 60
 set hold_budget     40
@@ -56,10 +56,15 @@ set capture_delay   [expr {$period - $setup_uncertainty - $capture_budget}]
 set link_hold_delay [expr {$hold_uncertainty - $hold_budget}]
 
 # Sample streams and bins
+# The block balances its strip to the tiles at SS, which leaves the strip's
+# clock, and so the block's input delays, about 10 ps before the tiles'
+# registers at FF. The sample and bin inputs therefore keep 35 ps of hold
+# padding inside the tile, where the rows are, and none in the bands.
+set input_hold_padding 35
 set_input_delay  {*}$outside -max 450 [get_ports adc_*]
-set_input_delay  {*}$outside -min 0   [get_ports adc_*]
+set_input_delay  {*}$outside -min [expr {-$input_hold_padding}] [get_ports adc_*]
 set_input_delay  {*}$outside -max 550 [get_ports bin_*]
-set_input_delay  {*}$outside -min 0   [get_ports bin_*]
+set_input_delay  {*}$outside -min [expr {-$input_hold_padding}] [get_ports bin_*]
 set_output_delay {*}$outside -max 500 [get_ports out_*]
 set_output_delay {*}$outside -min 0   [get_ports out_*]
 

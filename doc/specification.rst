@@ -259,7 +259,9 @@ is the low-power state of a dark line: the clock runs, ``adc_valid`` and
 ``bin_valid`` are low, the loop is frozen and the packet port is alive. The
 data registers of every tile are clock-gated by the valid pipeline, and each
 gate enable includes the core reset so that a reset also clears the gated
-registers. The valid bits, the reset and phase registers, the error path to
+registers. The A registers are the exception and take every cycle without a
+gate, because ``adc_valid`` reaches all sixteen tiles over half the row and
+arrives too late for a gate enable (run record top-final). The valid bits, the reset and phase registers, the error path to
 the integrator and the packet port are never gated. Idle standard-cell power
 must be 15% or less of the full-load figure, clock trees included.
 
@@ -404,10 +406,19 @@ sits at the strip's middle. Each half of the row, each group of four tiles and
 each pair of tiles has its branch buffer at its middle (BUFx12f, and BUFx8 for
 a pair, which drives the two tile clock pins), so every leaf sees the same
 buffers and the same wire. Spans longer than 60 um get BUFx12f repeaters at
-equal steps one row above the branch buffers. The strip's clk registers hang
-on one more buffer at the root, get a tree of their own, and are delayed by a
-chain of BUFx4f cells until their mean arrival at SS is within 8 ps of the
-tiles' pins plus the insertion that the tile's slow view states. The tile's
+equal steps one row above the branch buffers. The pair buffers are BUFx16f,
+because BUFx8 spread the leaves by up to 6 ps with their routed loads (run
+record top-final).
+
+The strip's clk registers hang on one more buffer at the root and get a tree
+of their own. Between the two, the strip's clock runs through a replica of
+the H-tree's path, nine BUFx12f repeaters 55 um apart that zigzag across the
+strip's rows, and then through a chain of BUFx4f cells until the strip's mean
+arrival at SS equals the tiles' pins plus the insertion that the tile's slow
+view states. The replica is wire-dominated like the H-tree, so the strip
+stays within about 10 ps of the tiles at FF, where it comes early. A cell
+chain alone, balanced at FF, left the strip about 50 ps late at SS (run
+record top-final), which the block's skew limit cannot carry. The tile's
 own tree is built from its clock pin with sink clusters of 20 within 30 um.
 
 Port budgets count from the mean clock arrival at the port registers. The chip
@@ -431,13 +442,13 @@ B2 next from lane 1 of tile 0, is budgeted as the next table shows.
 ================================================ =======
 Part of the path                                 ps
 ================================================ =======
-launch, clock to Q, port buffer, clock OCV      140
+launch, clock to Q, port buffer, clock OCV      145
 8 tile crossings                                 480
 strip crossing                                   40
 capture, port buffer, padding, setup, clock OCV  220
 setup uncertainty                                30
 clock difference between tile 0 and tile 15      30
-total, of 1,000                                  940
+total, of 1,000                                  945
 ================================================ =======
 
 Neighbour links (S to R) are short. At FF their natural minimum delay is about
@@ -462,8 +473,11 @@ arrives about 24 ps before the mean at SS and about 4 ps after it at FF
 (run record tile-cts). With OCV, the hold padding that the 40 ps rule then
 needs is about 65 ps at FF, and about 130 ps of the capture side at SS. The
 launch end was therefore set to 140 ps and the capture end to 220 ps. The
-crossings measured 44 to 46 ps of their 60 ps at placement, so the long links
-keep about 120 ps beyond the table's total.
+launch end was later raised to 145 ps, because one early port whose hold
+padding sits between the register and the pin missed 140 ps by 0.16 ps at SS
+while its hold at FF was within 2 ps of the 40 ps rule (run record
+tile-final, run 3). The crossings measured 44 to 46 ps of their 60 ps at
+placement, so the long links keep about 120 ps beyond the table's total.
 
 8.3 Port budgets of the tile
 ----------------------------
@@ -475,16 +489,20 @@ in the next table as the internal delay that the tile may use.
 ============================== ================ ================
 Ports                          Setup, SS (ps)   Hold, FF (ps)
 ============================== ================ ================
-``adc_*`` to A register        520              0
-``bin_*`` to bin register      420              0
+``adc_*`` to A register        520              35
+``bin_*`` to bin register      420              35
 out register to ``out_*``      470              0
-S, early, error slot 0 launch  140              40
+S, early, error slot 0 launch  145              40
 pin to R or phase register     220              40
 feedthrough, pin to pin        60               0
 ============================== ================ ================
 
 The first three rows are the period less the block's port delay, the setup
-uncertainty and 50 ps for the port buffer and band route.
+uncertainty and 50 ps for the port buffer and band route. The sample and bin
+inputs keep 35 ps of hold padding inside the tile, because the block balances
+its strip to the tiles at SS, where the strip's clock and so the block's input
+delays come about 10 ps before the tiles' registers at FF, and the padding
+also covers the late derate on the tiles' 300 ps of insertion.
 
 9. Scan
 =======
@@ -522,5 +540,7 @@ with colliding requests.
 The RTL was frozen at commit c8abc20, whose last RTL change wrote the packet
 port's header decode as an if/else so that Icarus compiles it. After freeze an
 RTL change needs a reason from a report, a review or a failing test, stated
-in its commit. Coverage (90% of lines and branches, at both levels) runs in
+in its commit. The first such change clocks each tile's A registers without
+a gate (run record top-final: the ``adc_valid`` broadcast into the gate
+enables missed setup by 141 ps at global route). Coverage (90% of lines and branches, at both levels) runs in
 CI from freeze on.

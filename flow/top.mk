@@ -3,7 +3,7 @@
 # ============================================================================
 
 TOP          := build/top
-TOP_CPUS     ?= 11-14
+TOP_CPUS     ?= 7-14
 TOP_RUN      := taskset -c $(TOP_CPUS)
 TOP_OPENROAD := $(TOP_RUN) openroad -no_init -no_splash -threads 4 -exit
 TOP_LOGGED   := flow/top/run.sh

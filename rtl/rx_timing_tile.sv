@@ -95,15 +95,6 @@ module rx_timing_tile
     end
   end
 
-  logic a_clk;
-
-  rx_timing_clock_gate u_a_gate (
-    .clk         (clk),
-    .enable      (adc_valid | reset),
-    .scan_enable (scan_enable),
-    .gated_clk   (a_clk)
-  );
-
   logic [DATA_BITS-1:0] a_data;
   logic [DATA_BITS-1:0] early_data;
   logic                 a_valid;
@@ -111,8 +102,10 @@ module rx_timing_tile
 
   // Every copy keeps its own flip-flops, because synthesis would otherwise
   // merge registers that share an input and lose the edge-local launch.
+  // The A registers take every cycle without a clock gate: adc_valid reaches
+  // all sixteen tiles over half the row and is too late for a gate enable.
   (* keep *)
-  always_ff @(posedge a_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       a_data <= '0;
     end else begin
@@ -121,7 +114,7 @@ module rx_timing_tile
   end
 
   (* keep *)
-  always_ff @(posedge a_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       early_data <= '0;
     end else begin

@@ -32,4 +32,12 @@ tile-final 2 route, ECO  -0.2      -0.2      +1.3      0          0      3,479  
 top-final    placement   -2.1      not read  -5.4      n/a        n/a    strip, SLVT  scan chains 8 and 9, hold left for the trees
 top-final    trees, ECO  +3.1      not read  -17.5     0          274    strip, SLVT  H-tree leaves 52.7 ps apart; M5 markers
                                                                                       at tile edges; hold at FF on the inputs
+tile-final 4 route, ECO  -4.8      -24.7     -0.8      0          0      n/a          A registers ungated, 145 ps launch, 35 ps
+                                                                                      input padding; SDC read before parasitics
+tile-final 5 ECO         pass      0         pass      0          0      n/a          ECO reads its SDC after extraction; scan
+                                                                                      enable slew 347 ps
+tile-final 6 route, ECO  pass      0         -0.19     0          0      n/a          SDC after parasitics in every repair;
+                                                                                      slew still over on 96-load nets
+tile-final 7 route, ECO  +0.42     0         +0.07     0          0      3,556        fanout 32 and hold 8 ps at global route;
+                                                                                      SIGNOFF PASS
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================

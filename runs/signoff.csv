@@ -6,15 +6,15 @@ rx_timing_tile,bench_load_end_ns,4394.5
 rx_timing_tile,bench_load_start_ns,336
 rx_timing_tile,bench_lock_acquire_cycles,6536
 rx_timing_tile,bench_samples_per_cycle,32
-rx_timing_tile,cell_area_um2,3478.5
+rx_timing_tile,cell_area_um2,3556.19
 rx_timing_tile,core_area_um2,5285.89
 rx_timing_tile,die_area_um2,5623.84
 rx_timing_tile,excepted_endpoints,0
 rx_timing_tile,exceptions,2
-rx_timing_tile,hold_slack_ns,0.001343
+rx_timing_tile,hold_slack_ns,7.4e-05
 rx_timing_tile,period_ns,1
-rx_timing_tile,power_mw,16.9123
-rx_timing_tile,setup_slack_ns,-0.000164
-rx_timing_tile,synth_cells,25346
-rx_timing_tile,timed_endpoints,9238
-rx_timing_tile,wire_length_um,124084
+rx_timing_tile,power_mw,17.2813
+rx_timing_tile,setup_slack_ns,0.000424
+rx_timing_tile,synth_cells,25630
+rx_timing_tile,timed_endpoints,9236
+rx_timing_tile,wire_length_um,129961

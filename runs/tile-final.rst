@@ -68,3 +68,77 @@ Run 3 repeated the sign-off on the tile rebuilt from commit 2c73d47 (the
 flow's shared stage scripts changed, the tile's steps did not). Every figure
 equalled run 2's, and with the miss listed the verdict was SIGNOFF OPEN:
 25 checks passed, slack open. This is the tile that the top merges.
+
+Runs 4 to 7: the first change after freeze
+==========================================
+
+Run 4 (the tile rebuilt from synthesis) carried the first RTL change after
+freeze and two budget changes. The A registers take every cycle without a
+clock gate, so that ``adc_valid`` reaches only D pins (run record
+top-final). The launch budget rose from 140 to 145 ps, for the 0.16 ps
+miss of run 3, and the sample and bin inputs keep 35 ps of hold padding at
+FF inside the tile, so that the block can balance its strip to the tiles at
+SS (run record top-final-2). Repair inside the incremental global route
+stopped on the false edge overflow that the block had met:
+
+::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (34, 104) usage=65535 limit=3300
+
+The tile now repairs on the first route's parasitics and routes again whole,
+as the block does. Sign-off of run 4 then failed on slack and slew:
+
+::
+
+    fail output_setup/func/SS: -0.004765 ns (at least 0), s_outer_data[33]$_DFF_P_/QN to outer_xchg_out[33]; 11 of 537 endpoints miss
+    fail hold/func/FF: -0.000767 ns (at least 0), adc_yq[14] to a_data[62]$_DFF_P_/D; 3 of 4081 endpoints miss
+    fail slew/func/SS: 46 pins over; worst ...horner1_a0[3]$_SDFF_PP0_/SE 0.3814 ns (at most 0.32)
+
+The ECO had read +0.1 ps on the same launch ports. The port budgets count
+from the mean clock arrival, which the SDC takes when it is read, and every
+stage read its SDC before any parasitics existed. The same database gave
++0.13 ps with the SDC read before the SPEF and -4.35 ps with it read after,
+as sign-off reads it. The clock-tree repair, the global-route repair and the
+ECO now read the SDC again once their parasitics are in place. The ECO also
+leaves paths from ``scan_enable`` alone, which exist only in the flow's
+mode, and swaps the driver of a net over the slew limit to its faster
+flavour.
+
+Run 5 (the ECO again on run 4's routing) passed slack, but the widest nets
+of the scan enable, 96 loads on one BUFx16f, still broke the slew limit at
+347 ps. Run 6 (repair from the clock tree on) kept a 20% slew margin in the
+global-route repair, which did not split them (359 ps), and one sample input
+missed hold by 0.19 ps, where every cell on the path was already RVT.
+Run 7 (repair from the clock tree on) bounds the fanout at 32 in the
+global-route repair, which split 70 nets with 89 buffers, and repairs hold
+there to 8 ps. The ECO then read setup -11.7 ps and hold -4.7 ps and made 53
+swaps. The whole sign-off run with ``--record`` gave SIGNOFF PASS:
+
+::
+
+    SIGNOFF PASS rx_timing_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its figures and those of run 3 are compared in the next table.
+
+============================== ==================== ====================
+Figure                         Run 3                Run 7
+============================== ==================== ====================
+setup WNS, SS                  -0.16 ps             +0.42 ps
+hold WNS, FF                   +1.3 ps              +0.07 ps
+clock skew                     29.4 ps              33.2 ps
+port register skew             9.4 ps               9.4 ps
+clock latency, SS              199.1 ps             200.0 ps
+line and branch coverage       100%, 100%           100%, 100%
+mutants caught                 90%, control 85%     90%, control 85%
+placed cells                   27,810               28,874
+utilization                    66.4%                67.9%
+DRC, router markers            0, 0                 0, 0
+power, workload                16.9 mW              17.3 mW
+IR drop                        0.313%               0.199%
+verdict                        OPEN (slack)         PASS
+============================== ==================== ====================
+
+Both slacks are thin. The ECO swaps until 3 ps remain by its own
+extraction, but it ran out of swaps at 0.1 ps of setup and 0.0 ps of hold,
+because the worst hold paths of the sample inputs run through cells that are
+already RVT. Sign-off read within 0.5 ps of the ECO in runs 5 to 7. This is the tile that the block of run top-final-2 merges.

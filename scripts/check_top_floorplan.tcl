@@ -176,6 +176,9 @@ judge layers
 if {[$block getMaxRoutingLayer] < 1 || [$block getMaxRoutingLayer] > $signal_top} {
     fail layers "the database's top routing layer is level [$block getMaxRoutingLayer], $signal_top_layer expected at most"
 }
+set wire_decoder [odb::new_dbWireDecoder]
+set layer_codes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     set limit  [expr {$supply ? $supply_top : $signal_top}]
@@ -198,13 +201,16 @@ foreach net [$block getNets] {
             }
         }
     }
+    # A routed net's layers come from its wire's path, segment and via codes.
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
+        $::wire_decoder begin $wire
+        while {[set code [$::wire_decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$code ni $::layer_codes} continue
+            set layer [$::wire_decoder getLayer]
             judge layers
-            if {[[$shape getTechLayer] getRoutingLevel] > $limit} {
-                fail layers "wire of [$net getName] on [[$shape getTechLayer] getName]"
+            if {[$layer getRoutingLevel] > $limit} {
+                fail layers "wire of [$net getName] on [$layer getName]"
             }
         }
     }

@@ -33,13 +33,14 @@ load_ff = 2
 name    = ["out_*", "scan_out*"]
 load_ff = 3
 
+# Samples and bins: 35 ps of hold padding at FF
 [[timing.port]]
 name     = ["adc_*"]
-input_ns = [0.0, 0.450]
+input_ns = [-0.035, 0.450]
 
 [[timing.port]]
 name     = ["bin_*"]
-input_ns = [0.0, 0.550]
+input_ns = [-0.035, 0.550]
 
 [[timing.port]]
 name      = ["out_*"]
@@ -50,20 +51,20 @@ output_ns = [0.0, 0.500]
 name     = ["outer_xchg_in*", "inner_xchg_in*", "inner_phase_in*"]
 input_ns = [-0.030, 0.750]
 
-# S, early and error slot 0: 140 ps at SS, 40 ps at FF
+# S, early and error slot 0: 145 ps at SS, 40 ps at FF
 [[timing.port]]
 name      = ["outer_xchg_out*", "inner_xchg_out*", "outer_xchg_early*",
              "inner_error_out[0]", "inner_error_out[1]", "inner_error_out[2]", "inner_error_out[3]", "inner_error_out[4]", "inner_error_out[5]", "inner_error_out[6]", "inner_error_out[7]", "inner_error_out[8]", "inner_error_out[9]", "inner_error_out[10]", "inner_error_out[11]", "inner_error_out[12]", "inner_error_out[13]", "inner_error_out[14]", "inner_error_out[15]", "inner_error_out[16]"]
-output_ns = [-0.030, 0.830]
+output_ns = [-0.030, 0.825]
 
 # Feedthroughs: 60 ps pin to pin
 [[timing.port]]
 name     = ["outer_ft_in*", "inner_ft_in*", "outer_error_in*"]
-input_ns = [0.0, 0.080]
+input_ns = [0.0, 0.085]
 
 [[timing.port]]
 name      = ["outer_ft_out*", "inner_ft_out*", "inner_error_out*"]
-output_ns = [0.0, 0.830]
+output_ns = [0.0, 0.825]
 
 # The outward phase: 60 ps after the 750 ps capture arrival
 [[timing.port]]

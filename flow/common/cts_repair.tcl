@@ -5,6 +5,11 @@
 # The port budgets count from the tree's mean arrival once it is built.
 source flow/common/stage.tcl
 estimate_parasitics -placement
+
+# The mean clock arrival is taken when the SDC is read, so it is read again
+# with the tree's wires estimated.
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 

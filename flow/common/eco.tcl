@@ -14,6 +14,16 @@ set stem [file rootname $::env(STAGE_OUT)]
 set block [ord::get_db_block]
 
 extract_corners [file rootname $::env(STAGE_IN)].spef
+
+# The port budgets count from the mean clock arrival, which the SDC takes
+# when it is read. Read before extraction it left the launch ports 4.5 ps
+# better than sign-off saw them (tile iteration 4), so it is read again.
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# Paths that start at scan_enable exist only in the flow's mode. Sign-off
+# holds it at 0 in func and at 1 in shift, so the ECO leaves them alone.
+set_false_path -from [get_ports scan_enable]
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_before  [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "ECO: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
@@ -101,6 +111,46 @@ foreach {kind label} {max setup min hold} {
             [expr {[sta::worst_slack_cmd $kind] * 1e12}]]
         if {!$swapped} break
     }
+}
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# A driver whose net breaks the Liberty slew limit at SS takes its faster
+# flavour, held by the same hold margin.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes slow
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [sta::sta_to_db_inst [$driver instance]]
+            if {$cell ne "NULL" && [lsearch -exact $drivers $cell] < 0} { lappend drivers $cell }
+        }
+    }
+    return $drivers
+}
+set db [ord::get_db]
+for {set round 0} {$round < 3} {incr round} {
+    set swapped 0
+    foreach cell [slew_violators] {
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|TAP)} $master]} continue
+        set twin [faster_twin $master]
+        if {$twin eq "" || [$db findMaster $twin] eq "NULL"} continue
+        $cell swapMaster [$db findMaster $twin]
+        if {[slack_through $cell min] < $eco_margin} {
+            $cell swapMaster [$db findMaster $master]
+        } else {
+            incr swapped
+        }
+    }
+    puts "ECO: slew round $round, $swapped drivers swapped"
+    if {!$swapped} break
 }
 
 set swaps {}

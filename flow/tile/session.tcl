@@ -17,5 +17,17 @@ proc port_repair {} {
 
 proc before_legalize {} {}
 set legalize_options {}
-set route_repair_incremental 1
+# Repair inside an incremental global route stopped on the false edge
+# overflow (GRT-0228) here too in tile iteration 4, so the tile also repairs
+# on the first route's parasitics and routes again whole.
+set route_repair_incremental 0
 set clock_min_layer M4
+
+# Repair at global routing splits nets of more than 32 loads. The scan
+# enable's nets of 96 loads broke the 320 ps slew limit after extraction in
+# tile iterations 5 and 6, while the routed estimate read them under it.
+set route_max_fanout 32
+
+# Extraction read a sample input 3.5 ps faster than the routed estimate
+# (tile iteration 6), so hold is repaired to 8 ps at global routing.
+set route_hold_margin 8

@@ -77,6 +77,7 @@ set launch_inverter      INVx3_ASAP7_75t_L
 set phase_register_inset 2.5
 set setup_margin         5
 set hold_margin          5
+set slew_margin          20
 
 # ----------------------------------------------------------------------------
 # Hold on the port paths

@@ -127,9 +127,49 @@ branch htree_east $east $trunk $strip_middle
 
 # The strip's clk sinks hang on one more buffer at the root, whose tree
 # is then built and delayed to the tiles' insertion.
-set strip_root [place_buffer strip_clock_root $htree_branch_buffer $strip_middle [lindex $band_rows [expr {$htree_row - 1}]]]
+set strip_y [lindex $band_rows [expr {$htree_row - 1}]]
+set strip_root [place_buffer strip_clock_root $htree_branch_buffer $strip_middle $strip_y]
 [$strip_root findITerm A] connect $trunk
-set strip_net [connect_output $strip_root strip_clk]
+set strip_net [connect_output $strip_root strip_clock_replica_0]
+
+# A cell chain alone tracks the wire-dominated H-tree at one corner only:
+# balanced at FF, the strip came out about 50 ps late at SS (run top-final).
+# The strip's clock therefore first runs through a replica of the H-tree's
+# path, repeaters of the same cell a repeater distance apart, zigzagging
+# across the strip's rows, and only the rest is a cell chain.
+set strip_group [$block findGroup strip]
+set fence [lindex [[$strip_group getRegion] getBoundaries] 0]
+set fence_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax]} { lappend fence_rows [$box yMin] }
+}
+set fence_rows [lsort -integer -unique $fence_rows]
+proc fence_row {y} {
+    set best [lindex $::fence_rows 0]
+    foreach row $::fence_rows { if {abs($row - $y) < abs($best - $y)} { set best $row } }
+    return $best
+}
+set hop    [expr {round($htree_replica_distance * $dbu)}]
+set inset  [expr {round(3.0 * $dbu)}]
+set west_x [expr {[$fence xMin] + $inset}]
+set east_x [expr {[$fence xMax] - $inset}]
+set across [expr {$east_x - $west_x}]
+set upper_y [expr {$strip_y - ($hop - ($strip_middle - $west_x))}]
+set lower_y [expr {$upper_y - ($hop - $across)}]
+if {$lower_y < [$fence yMin]} { utl::error FLW 53 "the strip is too small for the clock replica's hops" }
+set replica {}
+for {set stage 1} {$stage <= $htree_replica_stages} {incr stage} {
+    set upper [expr {$stage % 2}]
+    set x [expr {$upper ? $west_x : $east_x}]
+    set y [fence_row [expr {$upper ? $upper_y : $lower_y}]]
+    set inst [place_buffer strip_clock_replica_$stage $htree_branch_buffer $x $y]
+    $inst setPlacementStatus PLACED
+    $strip_group addInst $inst
+    [$inst findITerm A] connect $strip_net
+    set strip_net [connect_output $inst [expr {$stage == $htree_replica_stages ? "strip_clk" : "strip_clock_replica_$stage"}]]
+    lappend replica $inst
+}
 set moved 0
 foreach iterm [$clock_net getITerms] {
     if {[$iterm getInst] eq $root || ![$iterm isInputSignal]} continue
@@ -145,7 +185,7 @@ puts "CTS: H-tree of $tree_buffers buffers to 16 tile pins, $moved strip sinks o
 join_strip
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[string match htree_* [$inst getName]] || [$inst getName] eq "strip_clock_root"} {
+    if {[string match htree_* [$inst getName]] || [string match strip_clock_r* [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
@@ -179,13 +219,9 @@ detailed_placement
 # Strip balanced to the tiles
 # ----------------------------------------------------------------------------
 # The target is the mean arrival at the tiles' pins plus the insertion that
-# the tile's view states for its registers, at FF. The delay chain and the
-# H-tree scale differently between corners, and at FF, where hold binds,
-# a strip early against the tiles' registers leaves the block's inputs
-# into the tiles short of hold. The slow corner then sees the strip a few
-# ps early, which the long links can carry. The strip is set a little later
-# than the tiles, because the routed H-tree came out about 13 ps slower at FF
-# than its estimate, and the block's inputs into the tiles then missed hold.
+# the tile's view states for its registers, at SS, where the skew limits
+# bind. The strip then comes about 10 ps early at FF, which the hold padding
+# on the tiles' sample and bin inputs covers.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # The view states the earliest and latest register arrival behind its
@@ -212,26 +248,28 @@ if {[info exists ::env(TOP_TILE_INSERTION_PS)]} {
     set tile_insertion [expr {$::env(TOP_TILE_INSERTION_PS) * 1e-12}]
     puts "CTS: tile insertion $::env(TOP_TILE_INSERTION_PS) ps as given, not from the view"
 } else {
-    set tile_insertion [view_insertion $tile_lib_fast]
+    set tile_insertion [view_insertion [expr {$balance_corner eq "fast" ? $tile_lib_fast : $tile_lib_slow}]]
 }
 
 proc pin_arrival {pin} {
     set path [lindex [find_timing_paths -scenes slow -path_delay max -through $pin] 0]
     return [sta::time_sta_ui [$path data_arrival_time]]
 }
-proc leaf_mean {} {
+proc leaf_mean {{corner {}}} {
+    if {$corner eq ""} { set corner $::balance_corner }
     sta::worst_slack_cmd max
     set sum 0.0
     foreach leaf $::leaves {
         set vertex [lindex [[sta::find_pin [[[lindex $leaf 1] getInst] getName]/clk] vertices] 0]
-        set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] clk $::balance_corner]}]
+        set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]}]
     }
     return [expr {$sum / [llength $::leaves]}]
 }
-proc strip_mean {} {
+proc strip_mean {{corner {}}} {
+    if {$corner eq ""} { set corner $::balance_corner }
     set latencies [dict get [::clock_arrival::latencies [list $::tile_master]] clk]
     set sum 0.0
-    dict for {pin corners} $latencies { set sum [expr {$sum + [dict get $corners $::balance_corner]}] }
+    dict for {pin corners} $latencies { set sum [expr {$sum + [dict get $corners $corner]}] }
     return [expr {$sum / [dict size $latencies]}]
 }
 
@@ -247,6 +285,16 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set added [insert_buffer -buffer_cell $balance_buffer -net [get_nets [$strip_net getName]] \
         -buffer_name strip_clock_delay_$round -net_name strip_clock_delay_${round}_y]
     estimate_parasitics -placement
+}
+
+# The other corner, for the record
+set other [expr {$balance_corner eq "fast" ? "slow" : "fast"}]
+set other_lib [expr {$other eq "fast" ? $tile_lib_fast : $tile_lib_slow}]
+if {![info exists ::env(TOP_TILE_INSERTION_PS)]} {
+    set other_target [expr {[leaf_mean $other] + [view_insertion $other_lib]}]
+    puts $record [format "%s: tiles' registers %.1f ps  strip registers %.1f ps  strip late by %.1f ps" \
+        $other [expr {$other_target * 1e12}] [expr {[strip_mean $other] * 1e12}] \
+        [expr {([strip_mean $other] - $other_target) * 1e12}]]
 }
 close $record
 join_strip

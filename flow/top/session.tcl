@@ -20,3 +20,7 @@ set route_repair_incremental 0
 # The H-tree's long runs stay on M5 to M7, the layers that its delay was
 # estimated on when the strip was balanced to it.
 set clock_min_layer M5
+
+# Global routing repair: the tile's fanout bound, the flow's hold margin
+set route_max_fanout 32
+set route_hold_margin $hold_margin

@@ -104,6 +104,7 @@ set threads              4
 # in all, and the bands could not hold them.
 set setup_margin         0
 set hold_margin          3
+set slew_margin          20
 set hold_buffer_percent  40
 
 # ----------------------------------------------------------------------------
@@ -114,16 +115,20 @@ set hold_buffer_percent  40
 # so that every leaf sees the same wire and the same buffers.
 set htree_root_buffer    BUFx16f_ASAP7_75t_L
 set htree_branch_buffer  BUFx12f_ASAP7_75t_L
-set htree_pair_buffer    BUFx8_ASAP7_75t_L
+# The pairs drive two tile pins and 60 um of wire. BUFx8 there spread the
+# leaves by up to 6 ps with the routed load (run top-final).
+set htree_pair_buffer    BUFx16f_ASAP7_75t_L
 set htree_row            3
 set htree_repeater_distance 60.0
+set htree_replica_distance  55.0
+set htree_replica_stages    9
 set clock_wire_layer     M6
 set clock_buffers        {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size   20
 set clock_cluster_diameter 30
 set balance_buffer       BUFx4f_ASAP7_75t_L
-set balance_corner       fast
-set balance_offset_ps    10
+set balance_corner       slow
+set balance_offset_ps    0
 set balance_step_ps      5
 set balance_rounds       40
 
@@ -132,7 +137,9 @@ set balance_rounds       40
 # ----------------------------------------------------------------------------
 # Over the tiles only M7 is free, so the channels and bands carry the rest.
 set route_adjustments    {M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.10}
-set route_threads        4
+# Detailed routing took 2 h 38 min on four threads (run top-final), so it
+# runs on the eight cores that TOP_CPUS gives the top.
+set route_threads        8
 
 # ----------------------------------------------------------------------------
 # Bumps
