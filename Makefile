@@ -60,7 +60,7 @@ signoff-tile:
 	$(SIGNOFF) run signoff/rx_timing_tile.toml
 
 signoff-top:
-	$(MAKE) top-gds
+	$(MAKE) top-gds top-bumps
 	$(SIGNOFF) run signoff/rx_timing.toml
 
 OWN_CHECKS ?= check-floorplan top-check check-cells flat-timing idle-power scan-shift-tile scan-shift-top four-state

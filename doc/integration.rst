@@ -28,10 +28,10 @@ from the mean arrival of ``clk`` or ``mgmt_clk`` at the block's port
 registers, not from the clock pin. The chip clock that launches the samples
 and bins and captures the outputs must therefore reach the neighbouring
 blocks' registers balanced to the block's clock insertion delay. In the
-first routed block (run record top-final) the tiles' registers are clocked
-about 300 ps after the ``clk`` pin at FF and the strip's about 310 ps, and
-about 600 ps at SS. These figures will move with the H-tree rework that
-the record lists. The tolerance on that balance is the 30 ps of setup and
+block of run record top-final-2, at its clock-tree stage, the tiles'
+registers are clocked about 480 ps after the ``clk`` pin at SS and 298 ps at
+FF, and the strip's registers within 6 ps of them at both corners.
+The tolerance on that balance is the 30 ps of setup and
 10 ps of hold uncertainty in the budgets.
 
 ``mgmt_clk`` is asynchronous to ``clk``. No timing relation between them is

@@ -122,6 +122,11 @@ $(TOP)/4_pdn.odb: $(TOP)/stamps/pdn.sha
 top-floorplan: $(TOP)/3_floorplan.odb
 top-pdn: $(TOP)/4_pdn.odb
 
+# Sign-off's supply feed points under the bump pads, from the M9 straps
+.PHONY: top-bumps
+top-bumps: $(TOP)/4_pdn.odb
+	@$(TOP_LOGGED) $(TOP)/logs/4_bumps.log $(TOP_OPENROAD) flow/top/bumps.tcl
+
 # ----------------------------------------------------------------------------
 # 5 Placement, repair and timing at SS and FF, 6 picture
 # ----------------------------------------------------------------------------

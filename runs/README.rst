@@ -40,4 +40,6 @@ tile-final 6 route, ECO  pass      0         -0.19     0          0      n/a    
                                                                                       slew still over on 96-load nets
 tile-final 7 route, ECO  +0.42     0         +0.07     0          0      3,556        fanout 32 and hold 8 ps at global route;
                                                                                       SIGNOFF PASS
+top-final-2  trees, ECO  +2.0      0         +2.8      0          0      strip, SLVT  supply jumpers at tile edges, strip clock
+                                                                                      replica; V6 spacing, skew 121.6 ps open
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================

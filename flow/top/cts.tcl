@@ -130,7 +130,7 @@ branch htree_east $east $trunk $strip_middle
 set strip_y [lindex $band_rows [expr {$htree_row - 1}]]
 set strip_root [place_buffer strip_clock_root $htree_branch_buffer $strip_middle $strip_y]
 [$strip_root findITerm A] connect $trunk
-set strip_net [connect_output $strip_root strip_clock_replica_0]
+set strip_net [connect_output $strip_root strip_clock_root_clk]
 
 # A cell chain alone tracks the wire-dominated H-tree at one corner only:
 # balanced at FF, the strip came out about 50 ps late at SS (run top-final).
@@ -167,7 +167,8 @@ for {set stage 1} {$stage <= $htree_replica_stages} {incr stage} {
     $inst setPlacementStatus PLACED
     $strip_group addInst $inst
     [$inst findITerm A] connect $strip_net
-    set strip_net [connect_output $inst [expr {$stage == $htree_replica_stages ? "strip_clk" : "strip_clock_replica_$stage"}]]
+    # A net named like an instance is misread from the SPEF, so nets end in _clk.
+    set strip_net [connect_output $inst [expr {$stage == $htree_replica_stages ? "strip_clk" : "strip_clock_replica_${stage}_clk"}]]
     lappend replica $inst
 }
 set moved 0

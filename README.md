@@ -8,17 +8,20 @@ comes from a Godard timing-error detector, a proportional-integral loop and a
 24-bit accumulator, and a frequency word steers the ADC clock. It is built as
 16 identical hardened tiles in one row around a control strip.
 
-![routed block, tiles 0 to 7, strip, tiles 15 to 8](runs/top-final.png)
+![routed block, tiles 0 to 7, strip, tiles 15 to 8](runs/top-final-2.png)
 
 ![routed tile, 56 x 100 um](runs/tile-final.png)
 
-**The design is not signed off.** Both levels are taken to GDS by `make
-signoff`. The tile's whole sign-off run is SIGNOFF OPEN with one listed miss
-of 0.16 ps. The block is routed with 274 router markers on M5 at the tiles'
-edges, and only its layout and timing checks have run (run record
-top-final); its whole sign-off run and the final idle-power figure are
-open. Every miss stands in `signoff/pending`. The RTL is frozen at commit
-c8abc20 (specification section 11).
+**The design is not signed off.** The tile's whole sign-off run is SIGNOFF
+PASS (run record tile-final, run 7). The block is routed with no router
+marker, and its whole sign-off run passes every check but two: DRC (16,615
+V6 spacing markers in the supply stacks of the bands and strip) and IR drop,
+which passes at 1.53% with the bump array of this commit but was 3.42% in
+the whole run (run record top-final-2). The block's skew from flat timing,
+121.6 ps against the limit of 100 ps, misses. Idle power on the final
+netlists is 4.81% of full load. Every miss stands in `signoff/pending`. The RTL was frozen at
+commit c8abc20 and changed once since, with its reason (specification
+section 11).
 
 ## Targets and results
 
@@ -29,20 +32,20 @@ The figures below come from the runs named in the last column, recorded in
 |---|---|---|---|
 | Throughput | 32 samples per tributary per cycle | 32 | bench workload |
 | Bins to phase in every tile | 12 cycles or less | 9 (exact in the bench) | bench cases |
-| Core clock at SS, tile, routed | 1.0 GHz | setup WNS -0.16 ps (one launch port), hold +1.3 ps at FF | tile-final 3 |
-| Core clock at SS, block, routed | 1.0 GHz | setup +3.1 ps flat and in sign-off; hold -15.5 ps at FF on 2,047 input endpoints | top-final |
-| Skew in the tile (design target 55 ps) | 80 ps | 29.4 ps (sign-off), port registers 9.4 ps | tile-final 3 |
-| Skew across the block (target 10 ps between H-tree leaves) | 100 ps | 114.0 ps, leaves 52.7 ps apart (flat timing at SS) | top-final |
-| Static IR drop | 0.5% tile, 2.5% top | 0.313% tile; block not run | tile-final 3 |
-| Idle power against full load | 15% or less | 1.32% on the synthesized netlists (estimate, no clock trees); final not run | power.rst |
+| Core clock at SS, tile, routed | 1.0 GHz | setup +0.42 ps, hold +0.07 ps at FF (sign-off) | tile-final 7 |
+| Core clock at SS, block, routed | 1.0 GHz | setup +2.0 ps, hold +2.8 ps at FF, in sign-off and flat timing | top-final-2 |
+| Skew in the tile (design target 55 ps) | 80 ps | 33.2 ps (sign-off), 63.4 ps worst in flat timing with derates | tile-final 7, top-final-2 |
+| Skew across the block (target 10 ps between H-tree leaves) | 100 ps | 121.6 ps, leaves 53.5 ps apart (flat timing at SS with derates) | top-final-2 |
+| Static IR drop | 0.5% tile, 2.5% top | 0.199% tile; block 1.53% (alternated bumps, `--only ir`) | tile-final 7, top-final-2 |
+| Idle power against full load | 15% or less | 4.81% (13.9 of 289.1 mW) on the final netlists | top-final-2, power.rst |
 | Feedthrough crossing | 60 ps | 44 to 46 ps (placement estimate) | tile-place |
-| Tile cells (plan 23,000) | about 23,000 | 25,346 synthesized, 27,810 placed | tile-final 3 |
+| Tile cells (plan 23,000) | about 23,000 | 24,441 logic cells, 28,874 placed | tile-final 7 |
 | Strip cells (plan 12,000) | about 12,000 | 6,566 synthesized | top-final |
-| Starting utilization of the tile | 58% | 57.1% start, 66.4% routed | tile-place, tile-final 3 |
-| Channels | 8 um or less | 4.008 um | top-final |
-| SLVT share | 25% or less | 3.3% tile, 5.9% strip, 3.4% block | top-final |
-| Line and branch coverage | 90% | 100%, 100% at both levels | tile-final 3, CI |
-| Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan checks and sign-off | tile-final 3, top-final |
+| Starting utilization of the tile | 58% | 57.1% start, 67.9% routed | tile-place, tile-final 7 |
+| Channels | 8 um or less | 4.008 um | top-final-2 |
+| SLVT share | 25% or less | 3.2% of the block's 472,515 cells | top-final-2 |
+| Line and branch coverage | 90% | 100%, 100% at both levels | tile-final 7, top-final-2 |
+| Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan checks and sign-off | tile-final 7, top-final-2 |
 
 ## Use
 
