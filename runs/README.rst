@@ -42,4 +42,6 @@ tile-final 7 route, ECO  +0.42     0         +0.07     0          0      3,556  
                                                                                       SIGNOFF PASS
 top-final-2  trees, ECO  +2.0      0         +2.8      0          0      strip, SLVT  supply jumpers at tile edges, strip clock
                                                                                       replica; V6 spacing, skew 121.6 ps open
+top-final-3  trees, ECO  +0.8      0         -3.6      0          0      strip, SLVT  trial: V6 cut pitch clean; clock cells
+                                                                                      kept from repair worsen skew and hold
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================

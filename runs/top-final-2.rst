@@ -105,8 +105,9 @@ build/signoff/top_ir) read 1.532% on VDD and 1.518% on VSS, both at tile 8.
 
 The V6 markers lie in the stacks from the band and strip rails to the M7
 straps, whose V6 arrays stand 66 nm apart. The tiles' connection already
-had the wider cut pitch. The stacks get it in run top-final-3. The deck ran
-on 238 of the die's 1,188 windows.
+had the wider cut pitch. The deck ran on 238 of the die's 1,188 windows.
+The stacks took the tiles' cut pitch in the trial run of section 6, whose
+DRC had no marker left in any judged rule.
 
 The figures of the run are compared with run top-final in the next table.
 
@@ -147,9 +148,8 @@ The block's skew is the latest tile register, late-derated, against the
 earliest strip register, early-derated. About 50 ps of it is the 5% derate
 on either side of 480 ps of insertion, 45 ps the spread of the tile's own
 tree (its view states 157 to 202 ps), and the rest the leaves and the
-strip's ECO swaps. Run top-final-3 keeps the hand-built tree and the strip's
-clock path out of repair and the ECO (dont_touch, and the ECO skips them by
-name).
+strip's ECO swaps. Section 6 tried keeping the hand-built tree and the
+strip's clock path out of repair and the ECO.
 
 The scan shift through the block's ten chains passed on the final netlists
 (33,474 scan flip-flops, 8,144 cycles, no mismatch). The cell shares passed
@@ -159,3 +159,35 @@ routed database, which it now reads through the wire decoder.
 Idle power on the final netlists of this run and of run tile-final 7
 (``make idle-power``, ``build/power/final``) passed: 13.899 mW idle against
 289.128 mW at full load, 4.81% (limit 15%), with every pin annotated.
+
+6. Trial run top-final-3
+========================
+
+Run top-final-3 rebuilt the block from its power grid with three changes:
+the stacks from the rails to the M7 straps took the tiles' cut pitch
+({0.34 0.08}, two V6 cuts 340 nm apart), the H-tree's and the strip's clock
+cells were set dont_touch after the tree stage, and the ECO skipped them by
+name. Detailed routing was clean again, and the whole sign-off run passed
+27 checks, DRC and IR drop among them. It failed on hold and, formally, on
+the DRC row of ``signoff/pending`` that nothing failed under:
+
+::
+
+    FAIL  slack  fail hold/func/FF: -0.003621 ns (at least 0), u_tile_15/inner_xchg_out[53] to u_strip.b2_previous_out[53]$_DFF_P_/D; 13 of 6430 endpoints miss
+    FAIL  drc    fail pending/*: nothing fails under the pending row rx_timing:drc: remove the row
+    SIGNOFF FAIL rx_timing (not signed off): 27 passed; failed: drc, slack
+
+Flat timing read the skew worse than run top-final-2, 132.6 ps across the
+block and 61.1 ps between the leaves at SS, and hold on the tile-to-strip
+links at FF down to -12.0 ps. With its clock path no longer swapped to SLVT
+the strip's registers come later at FF, which those links cannot hold, and
+the leaves spread further without the swaps, so the swaps were not what
+spread them. The pair nets carry about 116 fF each (tile clock pins and
+their wire), and their routed loads differ from branch to branch.
+
+The two clock changes were dropped, and the cut pitch was kept. The
+commit after aa1c30f therefore holds run top-final-2's flow with the cut
+pitch of this trial, a combination that has not been routed as a whole.
+The leaf spread needs a trim per branch after routing (a delay cell on
+the early pair nets), measured on the routed tree, before the block's skew
+can come under its limit.

@@ -29,7 +29,9 @@ add_pdn_stripe -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
 add_pdn_stripe -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
     -pitch $m9_strap_pitch -offset $m9_strap_offset
 add_pdn_connect -layers {M1 M2}
-add_pdn_connect -layers {M2 M7}
+# The stacks' V6 arrays need the same pitch as the tiles' (V6.S.1-2-3 at
+# 45 nm), which run top-final-2 broke 16,615 times in the strip and bands.
+add_pdn_connect -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -layers {M7 M8}
 # Default via arrays break the V8 rules between the wide straps.
 add_pdn_connect -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch

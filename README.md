@@ -17,7 +17,9 @@ PASS (run record tile-final, run 7). The block is routed with no router
 marker, and its whole sign-off run passes every check but two: DRC (16,615
 V6 spacing markers in the supply stacks of the bands and strip) and IR drop,
 which passes at 1.53% with the bump array of this commit but was 3.42% in
-the whole run (run record top-final-2). The block's skew from flat timing,
+the whole run (run record top-final-2). A trial run with a wider cut pitch
+in those stacks, kept in this commit, had a clean DRC, but the flow as
+committed has not been routed whole. The block's skew from flat timing,
 121.6 ps against the limit of 100 ps, misses. Idle power on the final
 netlists is 4.81% of full load. Every miss stands in `signoff/pending`. The RTL was frozen at
 commit c8abc20 and changed once since, with its reason (specification
