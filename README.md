@@ -60,7 +60,7 @@ It runs the reference model's self-test, checks that the directed cases in
 bench, coverage and mutants, runs the four-state reset check in Icarus
 (and sees it fail on its bad input), takes the tile and the top through
 placement with their floorplan checks (each seen to fail on its bad inputs),
-and runs `signoff --early` on both levels. It took 15 minutes 38 seconds on a clean clone of commit 4594d5f.
+and runs `signoff --early` on both levels. It took 14 minutes 34 seconds on a clean clone of commit 18127a4.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the tile
 first, whose views the top reads), runs `signoff` on each, and then the
