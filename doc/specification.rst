@@ -438,7 +438,18 @@ chain alone, balanced at FF, left the strip about 50 ps late at SS (run
 record top-final), which the block's skew limit cannot carry. The tile's
 own tree is built from its clock pin with sink clusters of 20 within 30 um.
 
-Port budgets count from the mean clock arrival at the port registers. The chip
+The tree builder balances each clock gate's subtree in the tile on its own,
+so the routed tile's registers spread over about 33 ps at SS. Before the
+tile's ECO the routed tile is extracted and its tree is trimmed by flavour
+swaps of the tree's buffers and clock gates. A cell on the way to one of the
+three latest registers takes its faster flavour, or one on the way to the
+three earliest its slower flavour, whichever narrows the arrivals most, until
+no swap gains 0.2 ps. A swap is kept only where every register next to a
+port keeps its arrival within 0.3 ps and the mean arrival of all registers
+moves later by 1.5 ps at most and never earlier, because the port budgets
+count from that mean. The S and R registers' subtrees are left as built.
+
+Port budgets count from the mean clock arrival at the level's registers. The chip
 clock that launches the ADC samples and bins and captures the outputs must
 arrive balanced to the block's insertion delay, with the tolerance given in the
 integration notes.

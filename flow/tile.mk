@@ -110,7 +110,7 @@ tile-place: $(TILE)/3_place.odb
 # 4 Clock tree
 # ----------------------------------------------------------------------------
 # Stages from here read the database through flow/common/stage.tcl.
-TILE_STAGE   := flow/common/stage.tcl flow/tile/session.tcl $(TILE_COMMON) $(TILE_SDC)
+TILE_STAGE   := flow/common/stage.tcl flow/tile/session.tcl flow/tile/clock_trim.tcl $(TILE_COMMON) $(TILE_SDC)
 TILE_LEVEL    = LEVEL=tile STAGE_IN=$(1) STAGE_OUT=$(2)
 
 $(TILE)/stamps/tree.sha: $(TILE)/3_place.odb tile-force

@@ -50,4 +50,6 @@ top-final-4  trees, ECO  +0.96     0         +2.3      0          0      strip, 
                                                                                       PASS; flat skew 104.9 ps open
 tile-final 9 route, ECO  -0.72     -1.5      pass      0          0      n/a          clock trim 33.2 to 12.4 ps; launch ports
                                                                                       miss by 0.72 ps, trim taken out
+tile-final   ECO         +1.47     0         +0.28     0          0      3,556        trim guarded at the port registers and
+10                                                                                    the mean: 33.2 to 17.0 ps; SIGNOFF PASS
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================

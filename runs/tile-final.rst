@@ -235,3 +235,56 @@ out of the flow again, and the block stays on the tile of run 7. The
 trim's gain is real (the view's spread falls from 45 to 26 ps), and its
 next form needs a guard on the port slack as sign-off computes it, or a
 margin of about 1 ps on the launch ports in the ECO.
+
+
+Run 10: trim guarded at the port registers
+==========================================
+
+Run 10 ran the ECO again on the routing of run 7 with the trim back in,
+under two guards. Every register next to a port (560 of the 2,035, found by
+tracing each port through logic to the first register) must keep its
+arrival within 0.3 ps, and the mean arrival of all registers may move later
+by up to 1.5 ps but never earlier. Sign-off's port budgets count from that
+mean, and in run 9 the trim had pulled it earlier by moving the root's
+delay buffers. The three earliest and latest registers that a swap may move
+are now taken among the registers away from the ports. The trim record
+(``build/tile/5_3_eco_trim.txt``) reads:
+
+::
+
+    port registers 560 of 2035, mean 200.0 ps
+    before  spread  33.2 ps  179.4 to 212.6 ps
+    swap clkbuf_0_g_lane\[0\].g_tributary\[0\].u_farrow.round_clk to BUFx12f_ASAP7_75t_R    spread  25.1 ps  mean +0.35 ps
+    swap clkbuf_leaf_14_g_lane\[0\].g_tributary\[0\].u_farrow.horner2_clk to BUFx8_ASAP7_75t_SL     spread  22.1 ps  mean +0.28 ps
+    swap g_stage_gate\[4\].u_gate.u_cell                    to ICGx2_ASAP7_75t_R      spread  21.7 ps  mean +0.61 ps
+    swap clkbuf_0_g_lane\[0\].g_tributary\[0\].u_farrow.horner0_clk to BUFx12f_ASAP7_75t_R    spread  17.0 ps  mean +1.19 ps
+    ...
+    after   spread  17.0 ps  192.5 to 209.5 ps
+    port registers moved at most 0.00 ps, mean moved +0.52 ps
+
+The ECO then read setup -11.1 ps and hold -4.6 ps, and 60 swaps took them to
++0.8 and +0.1 ps. The whole sign-off run (``--out`` of its own, in a copy of
+the tree without the locked limits beside it, so ``lock`` was not
+applicable) gave SIGNOFF PASS:
+
+::
+
+    SIGNOFF PASS rx_timing_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The next table compares it with run 7.
+
+============================== ==================== ====================
+Figure                         Run 7                Run 10
+============================== ==================== ====================
+setup WNS, SS                  +0.42 ps             +1.47 ps
+worst launch port, SS          +0.42 ps             +1.47 ps
+worst capture port, SS         +5.2 ps              +4.1 ps
+hold WNS, FF                   +0.07 ps             +0.28 ps
+port register skew, SS         9.4 ps               8.9 ps
+registers' spread, SS          33.2 ps              17.0 ps
+view, slow (min, max)          156.6, 201.7 ps      169.0, 199.5 ps
+============================== ==================== ====================
+
+The launch ports gained 1.05 ps, as the mean moved later by 0.52 ps, and
+the capture ports paid 1.1 ps of their margin for it. The flow keeps the
+trim, and the closing run rebuilds the tile and the block on it.

@@ -31,7 +31,14 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 
 # A level may trim its clock tree first (the tile's tree trim, the top's
 # branch trim).
-if {[llength [info procs clock_trim]]} { clock_trim ${stem}_trim.txt }
+# The port budgets count from the mean clock arrival, which the trim moves,
+# so the SDC is read once more after it (run record tile-final, run 9).
+if {[llength [info procs clock_trim]]} {
+    clock_trim ${stem}_trim.txt
+    source flow/common/constraints.tcl
+    set_propagated_clock [all_clocks]
+    set_false_path -from [get_ports scan_enable]
+}
 if {![info exists eco_keep]} { set eco_keep {^$} }
 
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]

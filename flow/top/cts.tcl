@@ -295,7 +295,7 @@ if {![info exists ::env(TOP_TILE_INSERTION_PS)]} {
 }
 
 # ----------------------------------------------------------------------------
-# Hold padding on the tile links into the strip
+# Hold padding on the tile links and scan inputs into the strip
 # ----------------------------------------------------------------------------
 # The strip's link registers capture from tiles 7 and 15 across one
 # channel. Their hold at FF rests on the strip's balance, which is set at
@@ -305,13 +305,21 @@ if {![info exists ::env(TOP_TILE_INSERTION_PS)]} {
 # link margin at FF. Only endpoints with setup slack to spare take them.
 # The pads stay free: hold repair must still buffer the pad's net, and
 # setup repair has no reason to touch these paths.
+#
+# The scan inputs into the strip take the same pads. Their hold counts from
+# the mean arrival of the block's registers, which flat timing puts 3.3 ps
+# earlier than sign-off on the tile views does, and one of them read
+# -0.3 ps there where sign-off read +2.9 ps (run record top-final-4).
 proc link_ends {} {
     set ends {}
-    foreach path [find_timing_paths -scenes fast -path_delay min -from [get_cells {u_tile_7 u_tile_15}] \
-            -group_path_count 4000 -endpoint_path_count 1 -slack_max $::strip_link_hold_margin] {
-        set pin [$path pin]
-        if {[string match u_tile_* [get_full_name $pin]]} continue
-        lappend ends $pin
+    set starts [list [get_cells {u_tile_7 u_tile_15}] [get_ports scan_in*]]
+    foreach from $starts {
+        foreach path [find_timing_paths -scenes fast -path_delay min -from $from \
+                -group_path_count 4000 -endpoint_path_count 1 -slack_max $::strip_link_hold_margin] {
+            set pin [$path pin]
+            if {[string match u_tile_* [get_full_name $pin]] || [get_property $pin is_port]} continue
+            lappend ends $pin
+        }
     }
     return $ends
 }

@@ -18,9 +18,10 @@ that tile, in run top-final-4 (DRC clean, IR drop 1.53%). The project's own
 flat timing of that block still misses: its clock skew is 104.9 ps against
 the limit of 100 ps, 63.4 ps in the worst tile against the design target of
 55 ps, and one scan input inside the strip misses hold at FF by 0.3 ps. A
-trim of the tile's routed clock tree narrowed its spread from 45 to 26 ps
-but missed the tile's launch budget by 0.72 ps (run record tile-final, run
-9), so it is not in the flow. No `make signoff` has yet run from a clean
+trim of the tile's routed clock tree, guarded at the port registers and the
+mean arrival, narrowed the tile's registers from 33.2 to 17.0 ps with the
+tile still SIGNOFF PASS (run record tile-final, run 10). The block has not
+yet been rebuilt on that tile. No `make signoff` has yet run from a clean
 checkout. Every miss stands in `signoff/pending`. The RTL was frozen at
 commit c8abc20 and changed once since, with its reason (specification
 section 11).
