@@ -61,6 +61,18 @@ top-synth: $(TOP)/1_synth.v
 # Included after flow/tile.mk, the placed tile is a target and is built;
 # alone, it is used when it exists.
 TOP_TILE_VIEWS  ?= build/tile/views
+
+# A make that started before the tile was built (make signoff) exports the
+# views it chose then, so a sub-make chooses again.
+ifeq ($(origin TOP_TILE_LEF),environment)
+undefine TOP_TILE_LEF
+endif
+ifeq ($(origin TOP_TILE_LIB),environment)
+undefine TOP_TILE_LIB
+endif
+ifeq ($(origin TOP_TILE_LIB_FAST),environment)
+undefine TOP_TILE_LIB_FAST
+endif
 TOP_TILE_DB     ?= build/tile/2_2_pdn.odb
 ifneq ($(TILE),)
 TOP_TILE_PLACED ?= $(TILE)/3_place.odb
