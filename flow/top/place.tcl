@@ -147,10 +147,12 @@ close $record
 # leave the port beside the buffer, so that buffer is wired by hand.
 set db [ord::get_db]
 foreach {clock chain} $scan_chain_of_clock {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [[$in_port getNet] getName]] \
         -buffer_name scan_in_buffer_$chain -net_name scan_in_net_$chain
-    set_dont_touch [get_nets [$net getName]]
+    # insert_buffer may hand the old net object to the buffer's output, so
+    # the port's net is looked up again (run closing-1 held the wrong one).
+    set_dont_touch [get_nets [[$in_port getNet] getName]]
 
     # The last flop's output also feeds its own logic, so the port moves to
     # a net of its own behind the buffer.
