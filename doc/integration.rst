@@ -7,7 +7,7 @@ rx_timing integration notes
 
 rx_timing is one row of sixteen identical hardened tiles (``rx_timing_tile``)
 around a control strip of top-level logic. The die is 988.008 um wide and
-110.7 um tall, 109,372.5 um2 (run top-final-4). Tiles 0 to 7 are placed R0
+110.7 um tall, 109,372.5 um2 (run closing-2). Tiles 0 to 7 are placed R0
 west of the strip and tiles 15 to 8 MY east of it, so tile 8 sits at the east
 end of the row. Every tile is 55.992 um wide and 100.44 um tall, and the
 channels between tiles, and between tiles and the strip, are 4.008 um wide.
@@ -17,7 +17,7 @@ equalizer, with the ADC interface on its south side, because every sample
 port lies on the south edge below the tile that uses it and every
 interpolated-sample and bin port on the north edge above its tile.
 
-The placement in the block of run top-final-4 is given in the next table,
+The placement in the block of run closing-2 is given in the next table,
 as the lower-left corner of each instance's box in the die's frame.
 
 ============================ =========== ======================= =======
@@ -108,8 +108,8 @@ table.
 ============ ========= ================================= ====================================
 Level        Limit     Measured                          Run
 ============ ========= ================================= ====================================
-tile         0.5%      0.199%                            tile-final 7, sign-off
-top level    2.5%      1.532% VDD, 1.519% VSS, tile 8    top-final-4, whole sign-off run
+tile         0.5%      0.199%                            closing-2, sign-off
+top level    2.5%      1.533% VDD, 1.519% VSS, tile 8    closing-2, sign-off
 ============ ========= ================================= ====================================
 
 4.3 Power
@@ -117,7 +117,7 @@ top level    2.5%      1.532% VDD, 1.519% VSS, tile 8    top-final-4, whole sign
 
 Standard-cell power at TT is 289.2 mW under the sustained workload and
 13.9 mW when idle (4.81%), clock trees of both levels included, on the final
-netlists of runs top-final-4 and tile-final 7 with the activity of the
+netlists of run closing-2 with the activity of the
 testbench. The method and the split by level are given in the document
 *rx_timing idle against full-load power* (section 7).
 
@@ -135,22 +135,21 @@ captures the interpolated samples and ``freq_word`` must therefore reach the
 neighbouring blocks' registers balanced to that arrival. The same holds for
 the packet port's host on ``mgmt_clk``.
 
-The mean arrivals measured by sign-off of run top-final-4 are given in the
+The mean arrivals measured by sign-off of run closing-2 are given in the
 next table. They are taken over the strip's registers, which the top tree
 balances to the tiles' registers at SS.
 
 ============== ============ ============ ============
 Clock          SS (ps)      TT (ps)      FF (ps)
 ============== ============ ============ ============
-``clk``        451          350          294
-``mgmt_clk``   100          73           58
+``clk``        454          352          295
+``mgmt_clk``   99           72           58
 ============== ============ ============ ============
 
-In flat timing of the same run, the H-tree delivered ``clk`` to the tiles'
-clock pins 319 to 336 ps after the port at SS with the late derate, and the
-tile's own tree has a latency of 200 ps at SS (sign-off of run tile-final 7).
-The spread between the strip's and the tiles' registers is part of the open
-skew item of section 11.
+On the extracted block of the same run, the H-tree delivered ``clk`` to the
+tiles' clock pins 269.1 to 273.2 ps after the port at SS (the middle of early
+and late arrival, ``build/top/7_3_eco_trim.txt``), and the tile's own tree
+has a mean latency of 200.5 ps at SS (the tile's sign-off in run closing-2).
 
 5.2 Tolerance
 -------------
@@ -240,7 +239,7 @@ output, so each chain inverts its data once per flip-flop, and the expected
 pattern follows from the chain's length. The reset synchronizers and the
 two-flop crossing synchronizers are on no chain. The chains are listed in the
 next table. The lengths follow from the tile of run tile-final 7 (four chains
-of 508, 509, 509 and 509 flip-flops) and the strip of run top-final-4.
+of 508, 509, 509 and 509 flip-flops) and the strip of run closing-2.
 
 ======= ========== ============================== ================
 Chain   Clock      Path                           Flip-flops
@@ -257,7 +256,7 @@ Chain   Clock      Path                           Flip-flops
 
 Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``. The block holds
 33,474 scan flip-flops in all, and a shift through every chain of the final
-netlists of run top-final-4 passed with no mismatch. Sign-off of that run
+netlists of run closing-2 passed with no mismatch. Sign-off of that run
 met setup and hold in the scan shift mode at every corner.
 
 10. Hand-off views
@@ -267,26 +266,24 @@ met setup and hold in the scan shift mode at every corner.
 ------------
 
 ``make handoff`` writes the views below into ``build/handoff/``, with a
-manifest that gives each file's size, checksum and source. The tile is
-SIGNOFF PASS in run tile-final 7, and the block, built on that tile, in run
-top-final-4. The project's own flat timing of that block still misses
-(section 11), so the views are not final. Every block figure in these notes
-belongs to run top-final-4. The tile's
+manifest that gives each file's size, checksum and source. The tile and the
+block are SIGNOFF PASS in run closing-2, and every block figure in these
+notes belongs to that run unless a section names another. The tile's
 views are listed in the next table.
 
 ========================================== ============================================= ============
 File (in ``tile/``)                        Built from                                    Signed off
 ========================================== ============================================= ============
-``rx_timing_tile.lef``                     abstract of the routed tile, used layers      tile-final 7
+``rx_timing_tile.lef``                     abstract of the routed tile, used layers      closing-2
                                            blocked whole, M6 straps as supply pins
-``rx_timing_tile_{slow,typical,fast}.lib`` timing model of the routed tile with the      tile-final 7
+``rx_timing_tile_{slow,typical,fast}.lib`` timing model of the routed tile with the      closing-2
                                            flow's extraction and propagated clock, at
                                            SS, TT and FF
-``rx_timing_tile.gds``                     the tile's final GDS                          tile-final 7
-``rx_timing_tile.v``                       the tile's final netlist                      tile-final 7
-``rx_timing_tile_{SS,TT,FF}.spef``         sign-off's extraction of that netlist, one    tile-final 7
+``rx_timing_tile.gds``                     the tile's final GDS                          closing-2
+``rx_timing_tile.v``                       the tile's final netlist                      closing-2
+``rx_timing_tile_{SS,TT,FF}.spef``         sign-off's extraction of that netlist, one    closing-2
                                            file a corner
-``rx_timing_tile_{func,shift}.sdc``        the tile's constraints, one file a mode       tile-final 7
+``rx_timing_tile_{func,shift}.sdc``        the tile's constraints, one file a mode       closing-2
 ========================================== ============================================= ============
 
 The block's views are listed in the next table.
@@ -294,15 +291,15 @@ The block's views are listed in the next table.
 ========================================== ============================================= ================
 File (in ``block/``)                       Built from                                    Signed off
 ========================================== ============================================= ================
-``rx_timing.lef``                          abstract of the routed block, used layers     top-final-4     
+``rx_timing.lef``                          abstract of the routed block, used layers     closing-2
                                            blocked whole, M9 mesh as supply pins
-``rx_timing.gds``                          the block's final GDS with the sixteen tile   top-final-4     
+``rx_timing.gds``                          the block's final GDS with the sixteen tile   closing-2
                                            instances and the tile's layout merged
-``rx_timing.v``                            the top netlist, which instantiates           top-final-4     
+``rx_timing.v``                            the top netlist, which instantiates           closing-2
                                            ``rx_timing_tile`` from the tile's netlist
-``rx_timing_{SS,TT,FF}.spef``              sign-off's extraction of the top netlist,     top-final-4     
+``rx_timing_{SS,TT,FF}.spef``              sign-off's extraction of the top netlist,     closing-2
                                            one file a corner
-``rx_timing_{func,shift}.sdc``             the block's constraints, one file a mode      top-final-4     
+``rx_timing_{func,shift}.sdc``             the block's constraints, one file a mode      closing-2
 ========================================== ============================================= ================
 
 Sign-off extracts one RC corner, so the three SPEF files of a level can hold
@@ -331,20 +328,22 @@ point it at other folders, which are read as they are.
 11. Open items
 ==============
 
-The block is not signed off. Both levels are SIGNOFF PASS, but the
-project's own flat timing of the block misses, as the next table shows
-with the run that measured each item.
+No item is open. Both levels are SIGNOFF PASS in run closing-2, and the
+project's own checks passed on it, flat timing included (92.0 ps of skew
+across the block, 49.3 ps in the worst tile). The weaknesses that integration should know are listed
+in the next table.
 
-============================ ============================================== ==============
-Item                         State                                          Run
-============================ ============================================== ==============
-skew across the block        104.9 ps against 100 ps in flat timing at SS   top-final-4
-                             with derates; H-tree leaves 3.5 ps apart in
-                             late arrival (target 10 ps), worst tile
-                             63.4 ps (target 55 ps)
-hold in flat timing          -0.3 ps at FF at one scan input inside the     top-final-4
-                             strip (``u_loop_filter.fint[26]``)
-tile clock tree              a trim narrowed the tile's view from 45 to     tile-final 9
-                             26 ps but missed its launch budget by 0.72 ps,
-                             and is not in the flow
-============================ ============================================== ==============
+============================ ==============================================
+Item                         State
+============================ ==============================================
+thin slack                   setup +1.47 ps and hold +0.28 ps in the tile,
+                             setup +0.95 ps and hold +2.8 ps at the top,
+                             +2.6 ps of hold in flat timing at FF
+block GDS                    the standard cells' shapes are held twice,
+                             once from the cell library and once from the
+                             tile's GDS; both copies are identical
+SPEF per corner              sign-off extracts one RC corner, so the three
+                             files of a level hold the same parasitics
+hand-off SDC                 reads the sign-off tool's ``at_mean_arrival``
+                             procedures, which must be available
+============================ ==============================================

@@ -52,4 +52,9 @@ tile-final 9 route, ECO  -0.72     -1.5      pass      0          0      n/a    
                                                                                       miss by 0.72 ps, trim taken out
 tile-final   ECO         +1.47     0         +0.28     0          0      3,556        trim guarded at the port registers and
 10                                                                                    the mean: 33.2 to 17.0 ps; SIGNOFF PASS
+closing-1    tile, top   n/a       n/a       n/a       n/a        n/a    n/a          make signoff, clean clone of 9dad8af:
+             tree                                                                     tile PASS; top stopped (FLW-0051, then
+                                                                                      RSZ-3017 when taken on)
+closing-2    make        +0.95     0         +2.8      0          0      strip, SLVT  make signoff, clean clone of a2cd3e0;
+             signoff                                                                  flat skew 92.0 ps, tile 49.3 ps
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================

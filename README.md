@@ -8,48 +8,61 @@ comes from a Godard timing-error detector, a proportional-integral loop and a
 24-bit accumulator, and a frequency word steers the ADC clock. It is built as
 16 identical hardened tiles in one row around a control strip.
 
-![routed block, tiles 0 to 7, strip, tiles 15 to 8](runs/top-final-4.png)
+![routed block: tiles 0 to 7, the strip, tiles 15 to 8](runs/closing-2.png)
 
-![routed tile, 56 x 100 um](runs/tile-final.png)
-
-**The design is not signed off.** Both levels are SIGNOFF PASS in their
-whole sign-off runs: the tile in run tile-final 7 and the block, built on
-that tile, in run top-final-4 (DRC clean, IR drop 1.53%). The project's own
-flat timing of that block still misses: its clock skew is 104.9 ps against
-the limit of 100 ps, 63.4 ps in the worst tile against the design target of
-55 ps, and one scan input inside the strip misses hold at FF by 0.3 ps. A
-trim of the tile's routed clock tree, guarded at the port registers and the
-mean arrival, narrowed the tile's registers from 33.2 to 17.0 ps with the
-tile still SIGNOFF PASS (run record tile-final, run 10). The block has not
-yet been rebuilt on that tile. No `make signoff` has yet run from a clean
-checkout. Every miss stands in `signoff/pending`. The RTL was frozen at
-commit c8abc20 and changed once since, with its reason (specification
-section 11).
+**The design is signed off, as release 1.0.** Run closing-2, `make
+signoff` on a clean clone of commit a2cd3e0, gave SIGNOFF PASS at both
+levels (the tile `rx_timing_tile` and the block `rx_timing`), and every one
+of the project's own checks passed, among them flat timing across the
+hierarchy with 92.0 ps of clock skew across the block (limit 100 ps) and
+49.3 ps in the worst tile (design target 55 ps). The run is recorded in
+`runs/closing.rst`. The RTL was frozen at commit c8abc20 and changed once
+since, with its reason (specification section 11). Slack is thin at both
+levels (setup +1.47 ps in the tile and +0.95 ps at the top), and the
+other weaknesses are listed in the integration notes (section 11).
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, recorded in
-`runs/`. Sign-off figures are the `signoff` command's own.
+The figures below come from run closing-2, `make signoff` on a clean clone
+of commit a2cd3e0, unless the last column names another run. Runs are
+recorded in `runs/`, and sign-off figures are the `signoff` command's own.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 32 samples per tributary per cycle | 32 | bench workload |
+| Throughput | 32 samples per tributary per cycle | 32 | closing-2, bench workload |
 | Bins to phase in every tile | 12 cycles or less | 9 (exact in the bench) | bench cases |
-| Core clock at SS, tile, routed | 1.0 GHz | setup +0.42 ps, hold +0.07 ps at FF (sign-off) | tile-final 7 |
-| DRC, block | no class beyond a stock block's | 0 judged markers (238 of 1,188 windows) | top-final-4 |
-| Core clock at SS, block, routed | 1.0 GHz | setup +0.96 ps, hold +2.3 ps at FF (sign-off); flat timing setup +1.0 ps, hold -0.3 ps at one strip scan input | top-final-4 |
-| Skew in the tile (design target 55 ps) | 80 ps | 33.2 ps (sign-off), 63.4 ps worst in flat timing with derates | tile-final 7, top-final-4 |
-| Skew across the block (target 10 ps between H-tree leaves) | 100 ps | 104.9 ps; leaves 3.5 ps apart in late arrival (flat timing at SS with derates) | top-final-4 |
-| Static IR drop | 0.5% tile, 2.5% top | 0.199% tile; block 1.532% VDD, 1.519% VSS | tile-final 7, top-final-4 |
-| Idle power against full load | 15% or less | 4.81% (13.9 of 289.2 mW) on the final netlists | top-final-4, power.rst |
+| Core clock at SS, tile | 1.0 GHz | setup +1.47 ps, hold +0.28 ps at FF (sign-off) | closing-2 |
+| Core clock at SS, block | 1.0 GHz | setup +0.95 ps, hold +2.8 ps at FF (sign-off); flat timing setup +0.9 ps, hold +2.6 ps | closing-2 |
+| Skew in a tile (design target 55 ps) | 80 ps | 17.0 ps (sign-off), 49.3 ps worst in flat timing with derates | closing-2 |
+| Skew across the block (target 10 ps between H-tree leaves) | 100 ps | 92.0 ps; leaves 4.1 ps apart in late arrival (flat timing at SS with derates) | closing-2 |
+| Clock difference between neighbouring tiles | 25 ps (design target) | 7.6 ps | closing-2 |
+| DRC, block | no class beyond a stock block's | 0 judged markers (238 of 1,188 windows) | closing-2 |
+| Static IR drop | 0.5% tile, 2.5% top | 0.199% tile; block 1.533% VDD, 1.519% VSS | closing-2 |
+| Idle power against full load | 15% or less | 4.81% (13.9 of 289.2 mW) on the final netlists | closing-2, power.rst |
 | Feedthrough crossing | 60 ps | 44 to 46 ps (placement estimate) | tile-place |
-| Tile cells (plan 23,000) | about 23,000 | 24,441 logic cells, 28,874 placed | tile-final 7 |
-| Strip cells (plan 12,000) | about 12,000 | 6,566 synthesized | top-final |
-| Starting utilization of the tile | 58% | 57.1% start, 67.9% routed | tile-place, tile-final 7 |
-| Channels | 8 um or less | 4.008 um | top-final-4 |
-| SLVT share | 25% or less | 3.2% of the block's 472,591 cells | top-final-4 |
-| Line and branch coverage | 90% | 100%, 100% at both levels | tile-final 7, top-final-4 |
-| Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan checks and sign-off | tile-final 7, top-final-4 |
+| Tile cells (plan 23,000) | about 23,000 | 24,441 logic cells, 28,874 placed | closing-2 |
+| Strip cells (plan 12,000) | about 12,000 | 6,568 synthesized | closing-2 |
+| Starting utilization of the tile | 58% | 57.5% start, 67.9% routed | closing-2 |
+| Channels | 8 um or less | 4.008 um | closing-2 |
+| SLVT share | 25% or less | 3.2% of the block's 472,603 cells | closing-2 |
+| Line and branch coverage | 90% | 100%, 100% at both levels | closing-2 |
+| Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan checks and sign-off | closing-2 |
+
+## Release 1.0
+
+Release 1.0 is the RTL, constraints and flow of commit a2cd3e0, signed off
+in run closing-2. Later commits change only records and documents.
+`signoff run --release` gave SIGNOFF PASS at both levels on databases whose
+final DEF equals that run's byte for byte (`runs/closing.rst`, section 4):
+
+    SIGNOFF PASS rx_timing_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rx_timing: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The hand-off views are rebuilt by `make handoff` (integration notes,
+section 10). A new user's trial, a clone of commit 9dad8af with an empty
+home folder and `make test` as below, passed in 18 min 25 s. The same trial
+on commit a2cd3e0, with `make handoff` on the databases of run closing-2,
+had not ended when this text was written.
 
 ## Use
 
@@ -62,7 +75,8 @@ It runs the reference model's self-test, checks that the directed cases in
 bench, coverage and mutants, runs the four-state reset check in Icarus
 (and sees it fail on its bad input), takes the tile and the top through
 placement with their floorplan checks (each seen to fail on its bad inputs),
-and runs `signoff --early` on both levels. It took 17 minutes 45 seconds on a clean clone of commit cde3786.
+and runs `signoff --early` on both levels. It took 18 minutes 25 seconds
+on a clean clone of commit 9dad8af with an empty home folder.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the tile
 first, whose views the top reads), runs `signoff` on each, writes the
