@@ -61,8 +61,9 @@ final DEF equals that run's byte for byte (`runs/closing.rst`, section 4):
 The hand-off views are rebuilt by `make handoff` (integration notes,
 section 10). A new user's trial, a clone of commit 9dad8af with an empty
 home folder and `make test` as below, passed in 18 min 25 s. The same trial
-on commit a2cd3e0, with `make handoff` on the databases of run closing-2,
-had not ended when this text was written.
+on commit a2cd3e0 passed `make test` in 22 min 18 s on a machine shared
+with other runs, and `make handoff` on the databases of run closing-2 wrote
+its 19 views with every check passing.
 
 ## Use
 
