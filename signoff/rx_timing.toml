@@ -114,3 +114,27 @@ reason = "the strip's scan flip-flops are swapped in and stitched after global p
 module = "rx_timing_packet_port"
 text   = ["if (~acknowledge_synced)"]
 reason = "at 1.0 GHz against 250 MHz the synchronized acknowledge is low from the second mgmt_clk edge after a response is taken, while the next request reaches RAISE_REQUEST no earlier than the fourth, so the else arm is never taken"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+[[fault]]
+name  = "acknowledge_single_flop"
+patch = "tests/faults/acknowledge_single_flop.patch"
+build = "make build/top/1_synth.v && openroad -no_init -no_splash -threads 1 -exit tests/faults/top_netlist_db.tcl"
+needs = ["build/tile/views/rx_timing_tile.lef"]
+fails = "crossings:synchroniser/u_strip.*request_level*"
+
+[[fault]]
+name    = "east_pin_moved"
+build   = "openroad -python -no_init -no_splash -exit tests/faults/move_east_pin.py"
+needs   = ["build/top/final.odb"]
+command = "make check-pin-alignment"
+says    = "FAIL heights"
+
+[[fault]]
+name    = "scan_link_open"
+build   = "python3 tests/faults/open_scan_link.py"
+needs   = ["build/top/final.v", "build/tile/final.v"]
+command = "make scan-shift-top"
+says    = "open after"

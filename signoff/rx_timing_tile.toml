@@ -91,3 +91,11 @@ hold   = { scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+[[fault]]
+name  = "tile_phase_unregistered"
+patch = "tests/faults/tile_phase_unregistered.patch"
+fails = "bench"
