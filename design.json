@@ -43,7 +43,9 @@
       "+test=mgmt_reset",
       "+test=both_resets +seed=1",
       "+test=both_resets +seed=2",
-      "+test=packets"
+      "+test=packets",
+      "+test=resets",
+      "+test=exchange"
     ]
   },
   "spec": "doc/specification.rst",

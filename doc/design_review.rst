@@ -68,3 +68,45 @@ D13  A single-domain reset  minor    A core reset alone in mid-packet left the  
      splits a packet                 packet side sending a payload that the core  crossing, ready stays low until both are out both_resets
                                      side took as a header.                       of reset, and partial packets are discarded.
 ==== ====================== ======== ============================================ ============================================ ========================================
+
+2. Mutants that no port shows
+=============================
+
+The sign-off command's mutant draw left the mutants below alive after the
+bench had been given a test for each. Every one was traced through the RTL
+against the specification, and none changes a value at a port of the block,
+so no test of the block can catch it. The RTL is unchanged, and no proof was
+run. They are listed in the next table in the form of the findings above.
+
+==== ====================== ======== ============================================ ============================================ ========================================
+ID   Title                  Severity Failing case                                 Fix                                          Covered by
+==== ====================== ======== ============================================ ============================================ ========================================
+M1   Read data loads after  none     Block control mutant 102: execute inverted   None needed. A read may sample its register  bench run packets, every request kind
+     the execution edge              as the load condition of response_data. A    at any clk edge between its last word and    while the loop updates; rx_timing
+                                     read returns its register's value at the     its response, and write and error words are  testbench, section 6
+                                     last clk edge before the packet port takes   held, so no port shows the change. RTL
+                                     the response.                                unchanged.
+M2   Tile 11's valid        none     Block control mutant 93: the clear of        None needed. The block takes out_valid from  bench runs core_reset and resets;
+     pipeline kept in reset          stage_valid lost in tile 11 alone. Only that tile 0 and leaves the pin of the other tiles rx_timing testbench, section 6
+                                     tile's out_valid differs, for the first      open, and the data stages clear through
+                                     edges of a reset.                            their gate enables.
+M3   Outward feedthrough    none     Tile general mutant 7, in all 16 tiles: bit  None needed. B2 previous and B1 forward each bench run exchange, every bit of the
+     bit inverted                    51 of the outward feedthrough inverted.      cross exactly eight tiles, so the bit is     link lanes reaches a scored output;
+                                                                                  inverted eight times and arrives unchanged.  rx_timing testbench, section 6
+M4   Invalid error slot not none     Tile general mutant 10: an invalid error     None needed. The loop adds the error sum     bench runs bursts and resets with
+     zero                            slot carries 512 with its valid bit low.     only when all 16 valid bits are set, so an   partial tile masks; rx_timing testbench,
+                                                                                  invalid slot reaches no register that a port section 6
+                                                                                  shows.
+M5   Outer S valid stuck at none     Tile general mutant 29: s_outer_valid stuck  None needed. It reaches only the outer       bench runs bursts and exchange;
+     1                               at 1 in every tile.                          neighbour's inner receive valid, which       rx_timing testbench, section 6
+                                                                                  equals that tile's centre valid whenever its
+                                                                                  window loads.
+M6   Centre S valid kept    none     Tile control mutant 102: the reset lost as   None needed. The register clears at the      bench runs core_reset, both_resets and
+     for one reset edge              the clear of s_centre_valid.                 second reset edge and both its loads include resets; rx_timing testbench, section 6
+                                                                                  the reset. The tile's reset lasts at least
+                                                                                  two edges for any pulse on rst_n.
+M7   S gate enable without  none     Tile control mutant 111: the reset lost from None needed at the ports. Every reader masks bench runs resets and idle; the S
+     the reset                       the S stage's gate enable, so a reset leaves S data with the valid bit that loads with    registers themselves are not checked;
+                                     the S data registers holding samples.        them, so stale samples reach a window only   rx_timing testbench, section 6
+                                                                                  as zeros.
+==== ====================== ======== ============================================ ============================================ ========================================

@@ -179,6 +179,10 @@ module rx_timing_tb;
   longint                candidate_peak;
   longint                windows_with_wrap;
   int                    wrap_window_id;
+  bit                    link_tally;
+  longint                reset_judged_edges;
+  longint                link_reach [256];
+  longint                link_tallied_cycles;
 
   // ==========================================================================
   // Packet requests shared with the model
@@ -210,6 +214,7 @@ module rx_timing_tb;
   bit        bin_bursts;
   bit        garbage_when_invalid;
   bit        scan_noise;
+  bit        reset_masks;
   int        partial_percent;
   int        push_sign;
   int        bin_noise;
@@ -344,6 +349,68 @@ module rx_timing_tb;
     return interpolation_cache[key];
   endfunction
 
+  // Link bits that reach a scored output: for every bit of the samples that
+  // cross the B1 and B2 links, whether inverting it changes the expected
+  // output of a lane in the receiving tile. Sources are lane indices of the
+  // cycle's lane space: -2 and -1 (B2 previous into tile 0), 32 and 33 (B2
+  // next into tile 15), 14 and 15 (B1 forward into tile 8), 16 and 17 (B1
+  // reverse into tile 7).
+  localparam int LINK_SOURCE [8]   = '{-2, -1, 32, 33, 14, 15, 16, 17};
+  localparam int LINK_RECEIVER [8] = '{0, 0, 30, 30, 16, 16, 14, 14};
+
+  function automatic string link_name(int source);
+    case (source)
+      0, 1:    return $sformatf("B2 previous lane %0d", 30 + source);
+      2, 3:    return $sformatf("B2 next lane %0d", source - 2);
+      4, 5:    return $sformatf("B1 forward lane %0d", 10 + source);
+      default: return $sformatf("B1 reverse lane %0d", 10 + source);
+    endcase
+  endfunction
+
+  // Sample at an index of the lane space of a cycle, -32 to 63
+  function automatic int ring_sample(longint cycle_edge, int tributary, int index);
+    logic signed [7:0] value;
+    int                part;
+    part  = index < 0 ? -1 : (index >= LANES ? 1 : 0);
+    value = sample_ring[slot(cycle_edge + part)][256 * tributary + 8 * (index - LANES * part) +: 8];
+    return int'(value);
+  endfunction
+
+  function automatic void tally_link_bits(longint cycle_edge);
+    logic [23:0]       acc;
+    int                first;
+    int                tap;
+    int                x [4];
+    int                changed [4];
+    int                base;
+    logic signed [7:0] inverted;
+    bit                reached [8];
+
+    acc = cands[0].acc_history[8];
+    foreach (cands[i]) if (cands[i].acc_history[8] !== acc) return;
+    if (!sample_valid_ring[slot(cycle_edge - 1)] || !sample_valid_ring[slot(cycle_edge + 1)]) return;
+    link_tallied_cycles++;
+
+    for (int source = 0; source < 8; source++)
+      for (int t = 0; t < 4; t++) begin
+        reached = '{default: 1'b0};
+        for (int j = 0; j < 2; j++) begin
+          first = LINK_RECEIVER[source] + j + slip_of(acc) - 1;
+          tap   = LINK_SOURCE[source] - first;
+          if (tap < 0 || tap > 3) continue;
+          for (int k = 0; k < 4; k++) x[k] = ring_sample(cycle_edge, t, first + k);
+          base = interpolate(x[0], x[1], x[2], x[3], mu_of(acc));
+          for (int b = 0; b < 8; b++) begin
+            changed       = x;
+            inverted      = 8'(x[tap]) ^ (8'd1 << b);
+            changed[tap]  = int'(inverted);
+            if (interpolate(changed[0], changed[1], changed[2], changed[3], mu_of(acc)) != base) reached[b] = 1'b1;
+          end
+        end
+        for (int b = 0; b < 8; b++) if (reached[b]) link_reach[32 * source + 8 * t + b]++;
+      end
+  endfunction
+
   always @(posedge clk) begin : core_side
     realtime now;
     bit      hard_reset;
@@ -451,6 +518,7 @@ module rx_timing_tb;
     cands = next_set;
     deduplicate();
 
+    if (!rst_n && judge_this) reset_judged_edges++;
     if (cycle_valid && judge_this) begin
       checked_valid_cycles++;
       if (cands[0].acc_history[8][23]) slip_minus_cycles++;
@@ -461,6 +529,7 @@ module rx_timing_tb;
         link_cycles[cands[0].acc_history[8][23]]++;
       if (cycle_edge == fifth_edge) fifth_edge_cycles++;
       mu_seen[mu_of(cands[0].acc_history[8])] = 1'b1;
+      if (link_tally) tally_link_bits(cycle_edge);
       if (first_valid_edge < 0) first_valid_edge = edge_count;
       last_valid_edge = edge_count;
       valid_out_count++;
@@ -663,6 +732,13 @@ module rx_timing_tb;
       end
       default: ;
     endcase
+
+    // Bins before the fifth edge after rst_n rises must be dropped, so the
+    // masks there are partial, which would set MISMATCH if one got through.
+    if (reset_masks && (!rst_n || rst_high_edges <= 3)) begin
+      next_bin_valid = 16'($urandom);
+      if (next_bin_valid == '0 || next_bin_valid == '1) next_bin_valid = 16'h0F0F;
+    end
 
     if (case_running && case_index < case_length) begin
       if (case_index == 0) case_t0 = edge_count + 1;
@@ -1046,6 +1122,8 @@ module rx_timing_tb;
   // ==========================================================================
   // Register helpers
   // ==========================================================================
+  localparam logic [7:0] UNKNOWN_ADDRESS [5] = '{8'h09, 8'h10, 8'h7F, 8'h80, 8'hFF};
+
   function automatic logic [31:0] gains_word(int kp, int ki, int kfp, int kfi);
     return {3'b0, 5'(kfi), 3'b0, 5'(kfp), 3'b0, 5'(ki), 4'b0, 4'(kp)};
   endfunction
@@ -1517,6 +1595,113 @@ module rx_timing_tb;
   endtask
 
   // ==========================================================================
+  // Test: each reset in mid-traffic
+  // ==========================================================================
+  // Rounds cycle through rst_n alone, mgmt_rst_n alone and both, each at its
+  // minimum length. A request is cut at a random point of its transfer, and
+  // a STATUS read waits at the port through the reset as its first access.
+  task automatic test_resets();
+    logic [31:0] value;
+    int          id;
+    bit          completed;
+    bit          core;
+    bit          packet;
+    longint      moves_before;
+    longint      judged_before;
+
+    adc_mode             = ADC_RANDOM;
+    bin_mode             = BIN_TRACK;
+    bin_noise            = 8;
+    adc_bursts           = 1'b1;
+    garbage_when_invalid = 1'b1;
+    reset_masks          = 1'b1;
+    moves_before         = first_ready_moves;
+    judged_before        = reset_judged_edges;
+    cycles(100);
+
+    for (int round = 0; round < 9; round++) begin
+      core   = round % 3 != 1;
+      packet = round % 3 != 0;
+      reg_write(ADDR_PHASE, random_phase());
+      reg_write(ADDR_GAINS, gains_word(int'($urandom_range(5, 2)), int'($urandom_range(13, 8)),
+                                       int'($urandom_range(11, 8)), int'($urandom_range(21, 18))));
+      cycles(int'($urandom_range(90, 30)));
+
+      case (round % 4)
+        0:       mgmt_post(OP_READ, 8'($urandom_range(8)), 32'h0, id);
+        1:       mgmt_post(OP_WRITE, ADDR_GAINS, gains_word(2, 9, 9, 19), id);
+        2:       mgmt_post(OP_WRITE, ADDR_PHASE, random_phase(), id);
+        default: mgmt_post(OP_READ, ADDR_INTEG, 32'h0, id);
+      endcase
+      repeat ($urandom_range(12)) @(posedge mgmt_clk);
+      #(mgmt_period * (0.05 + 0.9 * $urandom_range(100) / 100.0));
+
+      fork
+        if (core && packet && round > 4)
+          hold_both_resets_split();
+        else
+          hold_resets(core, packet, 0);
+        begin
+          wait (rst_n == 1'b0 || mgmt_rst_n == 1'b0);
+          mgmt_post(OP_READ, ADDR_STATUS, 32'h0, id);
+        end
+      join
+      mgmt_wait(id, completed, value);
+      if (!completed) fail("the STATUS read that waited through the reset was lost");
+      read_all_registers();
+      cycles(int'($urandom_range(40, 10)));
+    end
+
+    adc_mode    = ADC_QUIET;
+    bin_mode    = BIN_QUIET;
+    reset_masks = 1'b0;
+    cycles(20);
+    say($sformatf("resets: %0d clk edges judged while rst_n was low, %0d headers moved at the first ready edge",
+                  reset_judged_edges - judged_before, first_ready_moves - moves_before));
+    if (first_ready_moves - moves_before < 9)
+      fail("an access waiting at the port did not move at the first ready edge after every reset");
+  endtask
+
+  // ==========================================================================
+  // Test: B1 and B2 link exchange
+  // ==========================================================================
+  // Full-scale random samples in every cycle with the loop frozen, at every
+  // slip value and phase, so that every bit of the samples that cross the
+  // links reaches a scored output of the receiving tile.
+  task automatic test_exchange();
+    localparam int LEAST = 8;
+    longint least;
+    int     least_index;
+
+    adc_mode = ADC_RANDOM;
+    bin_mode = BIN_QUIET;
+    cycles(20);
+    link_tally = 1'b1;
+    for (int slip = 0; slip < 2; slip++)
+      for (int m = 0; m < (1 << P); m++) begin
+        reg_write(ADDR_PHASE, {8'h00, 1'(slip), P'(m), (23 - P)'($urandom)});
+        cycles(12);
+      end
+    link_tally = 1'b0;
+    adc_mode   = ADC_QUIET;
+    cycles(20);
+
+    least       = link_reach[0];
+    least_index = 0;
+    foreach (link_reach[i])
+      if (link_reach[i] < least) begin
+        least       = link_reach[i];
+        least_index = i;
+      end
+    say($sformatf("exchange: %0d cycles tallied, every link bit reached a scored output at least %0d times (%s %s bit %0d)",
+                  link_tallied_cycles, least, link_name(least_index / 32), tributary_name(least_index / 8 % 4),
+                  least_index % 8));
+    if (least < LEAST)
+      fail($sformatf("%s bit %0d of %s reached a scored output in only %0d cycles", link_name(least_index / 32),
+                     least_index % 8, tributary_name(least_index / 8 % 4), least));
+  endtask
+
+  // ==========================================================================
   // Test: colliding requests
   // ==========================================================================
   task automatic test_packets();
@@ -1526,6 +1711,7 @@ module rx_timing_tb;
     bit          completed;
     int          mismatch_reads;
     string       text;
+    logic [7:0]  address;
 
     adc_mode  = ADC_WAVE;
     bin_mode  = BIN_TRACK;
@@ -1681,7 +1867,43 @@ module rx_timing_tb;
     mgmt_wait(ids[0], completed, result);
     read_all_registers();
     cycles(40);
+
+    // every request kind while the loop updates
+    out_ready_percent = 70;
+    reserved_noise    = 1;
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      if (4'(opcode) == OP_WRITE || 4'(opcode) == OP_READ) begin
+        for (int a = 0; a < 9 + 5; a++) begin
+          address = a < 9 ? 8'(a) : UNKNOWN_ADDRESS[a - 9];
+          if (4'(opcode) == OP_READ) begin
+            reg_read(address, value);
+          end else begin
+            mgmt_access(OP_WRITE, address, any_write_data(address), result);
+            if (writable(address)) reg_read(address, value);
+          end
+        end
+      end else begin
+        mgmt_access(4'(opcode), ADDR_GAINS, 32'($urandom), result);
+        mgmt_access(4'(opcode), UNKNOWN_ADDRESS[$urandom_range(4)], 32'($urandom), result);
+      end
+    end
+    out_ready_percent = 100;
+    reserved_noise    = 0;
+    reg_write(ADDR_GAINS, GAINS_RESET);
+    cycles(40);
   endtask
+
+  // Write data of the request sweep. FREEZE stays clear so that the loop
+  // keeps updating, and every other bit is random.
+  function automatic logic [31:0] any_write_data(logic [7:0] address);
+    case (address)
+      ADDR_CONTROL: return 32'($urandom) & ~32'h1;
+      ADDR_GAINS:   return gains_word(int'($urandom_range(5, 2)), int'($urandom_range(13, 8)),
+                                      int'($urandom_range(11, 8)), int'($urandom_range(21, 18))) |
+                           (32'($urandom) & ~GAINS_MASK);
+      default:      return 32'($urandom);
+    endcase
+  endfunction
 
   // ==========================================================================
   // Test: directed cases
@@ -1832,6 +2054,10 @@ module rx_timing_tb;
     candidate_peak        = 1;
     windows_with_wrap     = 0;
     wrap_window_id        = 0;
+    link_tally            = 1'b0;
+    reset_judged_edges    = 0;
+    link_tallied_cycles   = 0;
+    foreach (link_reach[i]) link_reach[i] = 0;
     pend_q.delete();
     last_reset_fall       = 0.0;
 
@@ -1841,6 +2067,7 @@ module rx_timing_tb;
     bin_bursts            = 1'b0;
     garbage_when_invalid  = 1'b0;
     partial_percent       = 0;
+    reset_masks           = 1'b0;
     scan_noise            = test_name != "workload" && test_name != "idle";
     push_sign             = 1;
     bin_noise             = 0;
@@ -1928,6 +2155,8 @@ module rx_timing_tb;
       "mgmt_reset":  test_mgmt_reset();
       "both_resets": test_both_resets();
       "packets":     test_packets();
+      "resets":      test_resets();
+      "exchange":    test_exchange();
       default:       fail({"unknown test ", test_name});
     endcase
 
