@@ -217,17 +217,20 @@ $(TOP)/stamps/final.sha: $(TOP)/7_3_eco.odb top-force
 $(TOP)/final.odb: $(TOP)/stamps/final.sha
 	@$(call TOP_LEVEL,$(TOP)/7_3_eco.odb,$@) $(TOP_LOGGED) $(TOP)/logs/8_final.log $(TOP_OPENROAD) flow/common/finish.tcl
 
-# The tiles' own layout is merged from the tile flow's GDS.
-TOP_GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(TOP_TILE_LEF))
-TOP_GDS_CELLS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
-                 $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(abspath build/tile/final.gds)
+# The tiles' own layout is merged from the tile flow's GDS, read apart so
+# that the standard cells it repeats are held once.
+TOP_GDS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_GDS_LEFS     := $(TOP_GDS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_GDS_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $(TOP_GDS_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_TILE_LEF)
+TOP_GDS_CELLS    := $(TOP_GDS_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_GDS_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(TOP)/stamps/gds.sha: $(TOP)/final.odb top-force
-	@$(TOP_STAMP) $@ $(TOP)/final.def build/tile/final.gds flow/common/gds.sh
+	@$(TOP_STAMP) $@ $(TOP)/final.def build/tile/final.gds $(TOP_TILE_LEF) flow/top/gds.py
 
 $(TOP)/final.gds: $(TOP)/stamps/gds.sha
-	@$(TOP_LOGGED) $(TOP)/logs/8_gds.log $(TOP_RUN) flow/common/gds.sh rx_timing $(TOP)/final.def $@ "$(TOP_GDS_LEFS)" "$(TOP_GDS_CELLS)"
+	@$(TOP_LOGGED) $(TOP)/logs/8_gds.log $(TOP_RUN) $(PYTHON_EXE) flow/top/gds.py --design rx_timing --def $(TOP)/final.def \
+	    --out $@ --tech $(TOP_GDS_PLATFORM)/KLayout/asap7.lyt --lef $(TOP_GDS_LEFS) --cells $(TOP_GDS_CELLS) \
+	    --macro rx_timing_tile build/tile/final.gds
 
 top-cts: $(TOP)/6_cts.odb
 top-grt: $(TOP)/7_1_grt.odb

@@ -4,13 +4,17 @@
 # ============================================================================
 
 import argparse
+import collections
 import os
 import re
+import subprocess
 import sys
 
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 CLOCKS = {"rx_timing_tile": {"clk"}, "rx_timing": {"clk", "mgmt_clk"}}
 LISTED = 12
+SLACK_TOLERANCE = 0.5
+STA_SECONDS = 3600
 
 
 class InputError(Exception):
@@ -301,6 +305,253 @@ def read_spef_ports(path):
 
 
 # ----------------------------------------------------------------------------
+# SDC text
+# ----------------------------------------------------------------------------
+# Commands of SDC 2.1 and the object queries they may nest, with list, the
+# one Tcl command of the SDC subset that write_sdc uses (to join queries in
+# an exception). Anything else, a variable or an expansion, is Tcl that a
+# timer other than the one that wrote the file need not read.
+SDC_COMMANDS = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "create_clock", "create_generated_clock",
+    "create_voltage_area", "current_design", "current_instance", "get_cells", "get_clocks", "get_lib_cells",
+    "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports", "group_path", "set_case_analysis",
+    "set_clock_gating_check", "set_clock_groups", "set_clock_latency", "set_clock_sense", "set_clock_transition",
+    "set_clock_uncertainty", "set_data_check", "set_disable_timing", "set_drive", "set_driving_cell",
+    "set_false_path", "set_fanout_load", "set_hierarchy_separator", "set_ideal_latency", "set_ideal_network",
+    "set_ideal_transition", "set_input_delay", "set_input_transition", "set_level_shifter_strategy",
+    "set_level_shifter_threshold", "set_load", "set_logic_dc", "set_logic_one", "set_logic_zero", "set_max_area",
+    "set_max_capacitance", "set_max_delay", "set_max_dynamic_power", "set_max_fanout", "set_max_leakage_power",
+    "set_max_time_borrow", "set_max_transition", "set_min_capacitance", "set_min_delay", "set_min_porosity",
+    "set_multicycle_path", "set_operating_conditions", "set_output_delay", "set_port_fanout_number",
+    "set_propagated_clock", "set_resistance", "set_sense", "set_timing_derate", "set_units", "set_voltage",
+    "set_wire_load_min_block_size", "set_wire_load_mode", "set_wire_load_model", "set_wire_load_selection_group",
+}
+SDC_QUERIES = {"all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design", "get_cells",
+               "get_clocks", "get_lib_cells", "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports", "list"}
+
+
+def tcl_commands(text, line=1):
+    """Commands of a Tcl script as (line, words, nested commands, substitutions)."""
+    position, commands = 0, []
+
+    def bracket(start):
+        depth, index = 0, start
+        while index < len(text):
+            if text[index] == "\\":
+                index += 2
+                continue
+            if text[index] == "[":
+                depth += 1
+            elif text[index] == "]":
+                depth -= 1
+                if depth == 0:
+                    return index
+            index += 1
+        raise InputError(f"line {line}: '[' not closed")
+
+    while position < len(text):
+        while position < len(text) and text[position] in " \t\n;":
+            line += text[position] == "\n"
+            position += 1
+        if position >= len(text):
+            break
+        if text[position] == "#":
+            while position < len(text) and text[position] != "\n":
+                position += 2 if text[position] == "\\" else 1
+            continue
+        start_line, words, nested, substitutions = line, [], [], []
+        while position < len(text) and text[position] not in "\n;":
+            if text[position] in " \t":
+                position += 1
+                continue
+            if text.startswith("\\\n", position):
+                line += 1
+                position += 2
+                continue
+            if text.startswith("{*}", position):
+                substitutions.append("{*}")
+                position += 3
+            word = []
+            if text[position] == "{":
+                depth, position = 1, position + 1
+                while position < len(text) and depth:
+                    character = text[position]
+                    depth += {"{": 1, "}": -1}.get(character, 0)
+                    line += character == "\n"
+                    if depth:
+                        word.append(character)
+                    position += 1
+                if depth:
+                    raise InputError(f"line {start_line}: '{{' not closed")
+            else:
+                quoted = text[position] == '"'
+                position += quoted
+                while position < len(text):
+                    character = text[position]
+                    if quoted and character == '"':
+                        position += 1
+                        break
+                    if not quoted and character in " \t\n;":
+                        break
+                    if character == "\\" and position + 1 < len(text):
+                        line += text[position + 1] == "\n"
+                        word.append(text[position:position + 2])
+                        position += 2
+                        continue
+                    if character == "[":
+                        end = bracket(position)
+                        nested += tcl_commands(text[position + 1:end], line)
+                        line += text[position:end].count("\n")
+                        word.append(text[position:end + 1])
+                        position = end + 1
+                        continue
+                    if character == "$":
+                        substitutions.append("$")
+                    line += character == "\n"
+                    word.append(character)
+                    position += 1
+            words.append("".join(word))
+        commands.append((start_line, words, nested, substitutions))
+    return commands
+
+
+def sdc_problems(path):
+    """Lines of an SDC file that are not plain SDC."""
+    problems = []
+
+    def judge(commands, allowed, where):
+        for line, words, nested, substitutions in commands:
+            if not words:
+                continue
+            if words[0] not in allowed:
+                problems.append(f"line {line}: {words[0]}{where}, no SDC command")
+            if substitutions:
+                problems.append(f"line {line}: {words[0]} with Tcl substitution {' '.join(sorted(set(substitutions)))}")
+            judge(nested, SDC_QUERIES, f" inside {words[0]}")
+
+    commands = tcl_commands(open(path).read())
+    judge(commands, SDC_COMMANDS, "")
+    return problems, len(commands)
+
+
+# ----------------------------------------------------------------------------
+# SDC in a timer
+# ----------------------------------------------------------------------------
+def sta_session(arguments, corner, session, sdc, folder):
+    """One sdc_timing.tcl session: read messages, unconstrained ports, group slacks.
+    A delivered file is read by plain OpenSTA, a source file by OpenROAD with
+    the LEF of every master, as sign-off reads it."""
+    label = os.path.splitext(os.path.basename(sdc))[0]
+    log = os.path.join(folder, f"{label}_{corner}_{session}.log")
+    as_read = os.path.join(folder, f"{label}_{corner}_{session}.sdc")
+    environment = dict(os.environ, SDC_LIBERTY=" ".join(arguments.liberty_by_corner[corner]),
+                       SDC_NETLIST=arguments.netlist, SDC_DESIGN=arguments.module, SDC_SPEF=arguments.spef[0],
+                       SDC_SESSION=session, SDC_FILE=sdc, SDC_OUT=as_read)
+    environment.pop("SDC_LEF", None)
+    timer = arguments.sta
+    if session == "source":
+        environment["SDC_LEF"] = " ".join(arguments.source_lef)
+        timer = arguments.openroad
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "sdc_timing.tcl")
+    try:
+        finished = subprocess.run([timer, "-no_init", "-no_splash", "-threads", "2", "-exit", script],
+                                  env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                  timeout=STA_SECONDS)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise InputError(f"{timer} on {sdc} at {corner}: {error}")
+    with open(log, "w") as output:
+        output.write(finished.stdout)
+    lines = finished.stdout.splitlines()
+    if "sdc_timing: read begin" not in lines or f"sdc_timing: written {as_read}" not in lines:
+        raise InputError(f"{timer} on {sdc} at {corner} stopped (exit {finished.returncode}), see {log}")
+    begin, end = lines.index("sdc_timing: read begin"), lines.index("sdc_timing: read end")
+    result = {"log": log, "as_read": as_read, "exit": finished.returncode, "groups": {}, "unconstrained": [],
+              "read": [line for line in lines[begin + 1:end] if line.strip()]}
+    after = lines[end + 1:]
+    for number, line in enumerate(after):
+        if re.match(r"Warning: There (is|are) \d+ (input|output) ports? missing set_(input|output)_delay", line):
+            for name in after[number + 1:]:
+                if not name.startswith("  "):
+                    break
+                result["unconstrained"].append(f"{name.strip()} has no {line.split()[-1][:-1]}")
+        elif line.startswith("sdc_timing: group "):
+            _, _, bus, direction, count, setup, hold = line.split()
+            result["groups"][bus] = (direction, int(count), setup, hold)
+    return result
+
+
+def slack_text(value):
+    return "no path" if value == "none" else f"{float(value):.2f}"
+
+
+def compare_slack(kind, delivered, source):
+    """Whether two slacks agree within the tolerance, and how they differ."""
+    if delivered == "none" or source == "none":
+        return delivered == source, f"{kind} timed in one session only"
+    difference = float(delivered) - float(source)
+    return abs(difference) <= SLACK_TOLERANCE, f"{kind} off by {difference:+.2f} ps"
+
+
+def check_sdc(arguments, report):
+    folder = arguments.work
+    os.makedirs(folder, exist_ok=True)
+    for corner, delivered, source in arguments.sdc:
+        label = f"sdc {os.path.basename(delivered)} {corner}"
+        try:
+            if corner not in arguments.liberty_by_corner:
+                raise InputError(f"no --liberty for corner {corner}")
+            if len(arguments.spef) != 1:
+                raise InputError(f"{len(arguments.spef)} SPEF files, one for the timer expected")
+            if not arguments.source_lef:
+                raise InputError("no --source-lef for the session of the source constraints")
+            for path in (delivered, source):
+                if not os.path.isfile(path) or os.path.getsize(path) == 0:
+                    raise InputError(f"{path} is missing or empty")
+            problems, commands = sdc_problems(delivered)
+            report.verdict(f"{label} commands", problems, f"{commands} SDC commands")
+            plain = sta_session(arguments, corner, "plain", delivered, folder)
+            reference = sta_session(arguments, corner, "source", source, folder)
+        except (InputError, OSError, ValueError) as error:
+            print(f"FAIL {label} input: {error}")
+            report.failed += 1
+            continue
+
+        # Read without a message
+        problems = plain["read"] + ([f"timer exit {plain['exit']}, see {plain['log']}"] if plain["exit"] else [])
+        report.verdict(f"{label} read", problems, "no warning or error")
+        if reference["read"] or reference["exit"]:
+            print(f"NOTE {label}: the source {source} gave messages, see {reference['log']}")
+
+        # Every port constrained
+        report.verdict(f"{label} ports", plain["unconstrained"], "every input and output has its delay")
+
+        # The same constraints as the source's
+        # OpenROAD and OpenSTA list the objects of a design in other orders,
+        # so the lines are compared as a set, each with its count.
+        ours = collections.Counter(open(plain["as_read"]).read().splitlines())
+        theirs = collections.Counter(open(reference["as_read"]).read().splitlines())
+        missing, extra = sorted((theirs - ours).elements()), sorted((ours - theirs).elements())
+        problems = [f"source has: {line}" for line in missing[:LISTED // 2]] + \
+                   [f"delivered has: {line}" for line in extra[:LISTED // 2]]
+        report.verdict(f"{label} constraints", problems,
+                       f"as read, the same {sum(ours.values())} lines as {os.path.basename(source)}")
+
+        # Worst slack of each port group
+        for bus in sorted(set(plain["groups"]) | set(reference["groups"])):
+            if bus not in plain["groups"] or bus not in reference["groups"]:
+                report.verdict(f"{label} slack {bus}", ["in one session only"])
+                continue
+            direction, count, setup, hold = plain["groups"][bus]
+            _, _, source_setup, source_hold = reference["groups"][bus]
+            compared = [compare_slack("setup", setup, source_setup), compare_slack("hold", hold, source_hold)]
+            summary = (f"setup {slack_text(setup)} ({slack_text(source_setup)} from the source), "
+                       f"hold {slack_text(hold)} ({slack_text(source_hold)}) ps")
+            problems = [] if all(same for same, _ in compared) else \
+                [f"{summary}, {', '.join(note for same, note in compared if not same)}"]
+            report.verdict(f"{label} slack {bus}", problems, f"{count} {direction} bits, {summary}")
+
+
+# ----------------------------------------------------------------------------
 # Arc rules
 # ----------------------------------------------------------------------------
 # Each exception gives the arcs that its pins must carry instead of the
@@ -395,11 +646,13 @@ def check(arguments):
     module = arguments.module
     print(f"check_views: {module}")
     try:
-        for path in [arguments.netlist, arguments.lef] + arguments.lib + arguments.spef:
+        for path in [arguments.netlist] + ([arguments.lef] if arguments.lef else []) + arguments.lib + arguments.spef:
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 raise InputError(f"{path} is missing or empty")
+        if not arguments.lef and not arguments.sdc:
+            raise InputError("neither --lef nor --sdc given")
         netlist = read_netlist(arguments.netlist, module)
-        lef_pins, size = read_lef(arguments.lef, module)
+        lef_pins, size = read_lef(arguments.lef, module) if arguments.lef else ({}, None)
         libraries = [(path, *liberty_cell(path, module)) for path in arguments.lib]
         parasitics = [(path, *read_spef_ports(path)) for path in arguments.spef]
     except (InputError, OSError, ValueError, KeyError) as error:
@@ -410,17 +663,20 @@ def check(arguments):
     print(f"netlist {arguments.netlist}: {len(netlist.ranges)} buses, {bits} port bits")
 
     # LEF pins
-    lef = Ports()
-    lef.direction = {name: pin["direction"] for name, pin in lef_pins.items()}
-    report.verdict("lef pins", compare_ports(netlist, lef, SUPPLIES), f"{bits} bits and {len(SUPPLIES)} supplies")
-    report.verdict("lef directions", compare_directions(netlist, lef))
-    supplies = [f"{name} is {lef_pins[name]['use'] if name in lef_pins else 'missing'}, {use} expected"
-                for name, use in SUPPLIES.items() if lef_pins.get(name, {}).get("use") != use]
-    supplies += [f"{name} USE {pin['use']} is no supply of the block" for name, pin in sorted(lef_pins.items())
-                 if pin["use"] in ("POWER", "GROUND") and name not in SUPPLIES]
-    report.verdict("lef supplies", supplies)
-    report.verdict("lef geometry", [f"{name} has no shape" for name, pin in sorted(lef_pins.items()) if not pin["shapes"]],
-                   f"size {size[0]} by {size[2]} um" if size else "")
+    if not arguments.lef:
+        print("NOTE no LEF given, its pins are not checked")
+    else:
+        lef = Ports()
+        lef.direction = {name: pin["direction"] for name, pin in lef_pins.items()}
+        report.verdict("lef pins", compare_ports(netlist, lef, SUPPLIES), f"{bits} bits and {len(SUPPLIES)} supplies")
+        report.verdict("lef directions", compare_directions(netlist, lef))
+        supplies = [f"{name} is {lef_pins[name]['use'] if name in lef_pins else 'missing'}, {use} expected"
+                    for name, use in SUPPLIES.items() if lef_pins.get(name, {}).get("use") != use]
+        supplies += [f"{name} USE {pin['use']} is no supply of the block" for name, pin in sorted(lef_pins.items())
+                     if pin["use"] in ("POWER", "GROUND") and name not in SUPPLIES]
+        report.verdict("lef supplies", supplies)
+        report.verdict("lef geometry", [f"{name} has no shape" for name, pin in sorted(lef_pins.items()) if not pin["shapes"]],
+                       f"size {size[0]} by {size[2]} um" if size else "")
 
     # Liberty pins and arcs
     clocks = CLOCKS.get(module, {"clk"})
@@ -471,17 +727,34 @@ def check(arguments):
         problems = [] if design == module else [f"*DESIGN {design}"]
         report.verdict(f"{label} ports", problems + compare_ports(netlist, spef, set())
                        + compare_directions(netlist, spef), f"{len(ports)} ports")
+
+    # SDC against the source constraints
+    if arguments.sdc:
+        check_sdc(arguments, report)
     return report
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check hand-off views against the sign-off netlist.")
+    parser = argparse.ArgumentParser(description="Check hand-off views against the sign-off netlist.",
+                                     fromfile_prefix_chars="@")
     parser.add_argument("--module", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--lef", required=True)
+    parser.add_argument("--lef")
     parser.add_argument("--lib", nargs="*", default=[])
     parser.add_argument("--spef", nargs="*", default=[])
+    parser.add_argument("--sdc", nargs=3, action="append", default=[], metavar=("CORNER", "DELIVERED", "SOURCE"),
+                        help="a delivered SDC and the mode's source constraints, timed at one corner")
+    parser.add_argument("--liberty", nargs="+", action="append", default=[], metavar="CORNER FILE",
+                        help="a corner and the Liberty files of its timing session, or @LIST with one a line")
+    parser.add_argument("--source-lef", nargs="*", default=[],
+                        help="technology LEF first, then every master's, for the session of the source constraints")
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--work", default="build/check_views", help="folder of the timing sessions' logs")
     arguments = parser.parse_args()
+    arguments.liberty_by_corner = {}
+    for corner, *files in arguments.liberty:
+        arguments.liberty_by_corner.setdefault(corner, []).extend(files)
     report = check(arguments)
     verdict = "FAIL" if report.failed else "PASS"
     print(f"check_views: {arguments.module} {verdict}, {report.failed} of {report.passed + report.failed} checks failed")
