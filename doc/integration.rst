@@ -133,7 +133,9 @@ counts from the mean arrival of its clock at the block's own registers, not
 from the clock port. The chip clock that launches the samples and bins and
 captures the interpolated samples and ``freq_word`` must therefore reach the
 neighbouring blocks' registers balanced to that arrival. The same holds for
-the packet port's host on ``mgmt_clk``.
+the packet port's host on ``mgmt_clk``. The delivered SDC files set each
+port delay against the clock pin of the register nearest that mean, one pin
+a delay corner (section 10.2).
 
 The mean arrivals measured by sign-off of run closing-2 are given in the
 next table. They are taken over the strip's registers, which the top tree
@@ -266,50 +268,144 @@ met setup and hold in the scan shift mode at every corner.
 ------------
 
 ``make handoff`` writes the views below into ``build/handoff/``, with a
-manifest that gives each file's size, checksum and source. The tile and the
-block are SIGNOFF PASS in run closing-2, and every block figure in these
-notes belongs to that run unless a section names another. The tile's
-views are listed in the next table.
+manifest that gives each file's size, checksum and source. Release 1.0.1's
+views were written from the databases and sign-off runs of run
+release-1.0.1, in which both levels are SIGNOFF PASS with the same figures
+as run closing-2. Every block figure in these notes belongs to run closing-2
+unless a section names another. The tile's views are listed in the next
+table.
 
-========================================== ============================================= ============
-File (in ``tile/``)                        Built from                                    Signed off
-========================================== ============================================= ============
-``rx_timing_tile.lef``                     abstract of the routed tile, used layers      closing-2
-                                           blocked whole, M6 straps as supply pins
-``rx_timing_tile_{slow,typical,fast}.lib`` timing model of the routed tile with the      closing-2
-                                           flow's extraction and propagated clock, at
-                                           SS, TT and FF
-``rx_timing_tile.gds``                     the tile's final GDS                          closing-2
-``rx_timing_tile.v``                       the tile's final netlist                      closing-2
-``rx_timing_tile_{SS,TT,FF}.spef``         sign-off's extraction of that netlist, one    closing-2
-                                           file a corner
-``rx_timing_tile_{func,shift}.sdc``        the tile's constraints, one file a mode       closing-2
-========================================== ============================================= ============
+================================================ ============================================= =============
+File (in ``tile/``)                              Built from                                    Signed off
+================================================ ============================================= =============
+``rx_timing_tile.lef``                           abstract of the routed tile, used layers      release-1.0.1
+                                                 blocked whole, M6 straps as supply pins
+``rx_timing_tile_{slow,typical,fast}.lib``       timing model of the routed tile with the      release-1.0.1
+                                                 flow's extraction and propagated clock, at
+                                                 SS, TT and FF
+``rx_timing_tile.gds``                           the tile's final GDS                          release-1.0.1
+``rx_timing_tile.v``                             the tile's final netlist                      release-1.0.1
+``rx_timing_tile_nominal.spef``                  sign-off's extraction of that netlist, the    release-1.0.1
+                                                 kit's one RC corner
+``rx_timing_tile_{func,shift}_{SS,TT,FF}.sdc``   the tile's constraints, one file a mode and   release-1.0.1
+                                                 delay corner
+================================================ ============================================= =============
 
 The block's views are listed in the next table.
 
-========================================== ============================================= ================
-File (in ``block/``)                       Built from                                    Signed off
-========================================== ============================================= ================
-``rx_timing.lef``                          abstract of the routed block, used layers     closing-2
-                                           blocked whole, M9 mesh as supply pins
-``rx_timing.gds``                          the block's final GDS with the sixteen tile   closing-2
-                                           instances and the tile's layout merged
-``rx_timing.v``                            the top netlist, which instantiates           closing-2
-                                           ``rx_timing_tile`` from the tile's netlist
-``rx_timing_{SS,TT,FF}.spef``              sign-off's extraction of the top netlist,     closing-2
-                                           one file a corner
-``rx_timing_{func,shift}.sdc``             the block's constraints, one file a mode      closing-2
-========================================== ============================================= ================
+================================================ ============================================= ================
+File (in ``block/``)                             Built from                                    Signed off
+================================================ ============================================= ================
+``rx_timing.lef``                                abstract of the routed block, used layers     release-1.0.1
+                                                 blocked whole, M9 mesh as supply pins
+``rx_timing.gds``                                the block's final GDS, every cell once, with  release-1.0.1
+                                                 the sixteen tile instances
+``rx_timing.v``                                  the top netlist, which instantiates           release-1.0.1
+                                                 ``rx_timing_tile`` from the tile's netlist
+``rx_timing_nominal.spef``                       sign-off's extraction of the top netlist,     release-1.0.1
+                                                 the kit's one RC corner
+``rx_timing_{func,shift}_{SS,TT,FF}.sdc``        the block's constraints, one file a mode and  release-1.0.1
+                                                 delay corner
+================================================ ============================================= ================
 
-Sign-off extracts one RC corner, so the three SPEF files of a level can hold
-the same parasitics. The hand-off stops when a SPEF belongs to another netlist
-than the delivered one, and it checks that the block GDS holds the sixteen
-tile instances and, under the tile cell, exactly the tile's own layout. The
-SDC files read the sign-off tool's procedures for the mean clock arrival
-(``at_mean_arrival``), which must be available where they are read.
+The hand-off stops when a SPEF belongs to another netlist than the delivered
+one, when sign-off's three SPEF files of a level differ, when an SDC refers
+its port delays to other register pins than sign-off's session of the same
+mode and corner, or when the block GDS fails the layout check of section
+10.4.
 
-10.2 Rebuilding
+10.2 Constraints
+----------------
+
+Each SDC file holds one mode at one delay corner in plain SDC, with no Tcl
+variable, procedure or ``source``. It is written by OpenSTA, in OpenROAD as
+in sign-off, from the mode's constraints (``constraints/rx_timing_func.sdc``
+and its siblings), read as sign-off reads them on the delivered netlist and
+SPEF with sign-off's Liberty of that corner, and opens with a ``set_units``
+of ps and fF. It holds the
+propagated clocks with their uncertainty, the 5% derates, the case analysis
+on ``scan_enable``, the drivers and loads, the exceptions of sections 6 and 7
+and every port delay.
+
+The port delays count from the mean clock arrival at the registers (section
+5.1). Sign-off gives that arrival as the clock pin of the register nearest
+the mean, found in each corner's own session, and every port delay of a file
+is set against that pin (``-reference_pin``). The pin differs between the
+corners, so a file holds at its own corner only, and a chip timed at SS, TT
+and FF reads the file of each. Both modes use the same pins. A file gives the
+same port slacks with the SPEF read before or after it. The pins of
+release 1.0.1 (run release-1.0.1) are given in the next table.
+
+============ ============ ====== ====================================================================
+Level        Clock        Corner Reference pin
+============ ============ ====== ====================================================================
+tile         ``clk``      SS     ``g_lane[1].g_tributary[1].u_farrow.horner0[4]$_SDFF_PP0_/CLK``
+tile         ``clk``      TT     ``g_lane[1].g_tributary[3].u_farrow.horner2_a1[4]$_SDFF_PP0_/CLK``
+tile         ``clk``      FF     ``g_lane[0].g_tributary[1].u_farrow.coefficient_a2[2]$_SDFF_PP0_/CLK``
+block        ``clk``      SS     ``u_strip.u_error_sum.slot[0][43]$_SDFF_PP0_/CLK``
+block        ``clk``      TT     ``u_strip.u_registers.data[24]$_SDFFE_PP0P_/CLK``
+block        ``clk``      FF     ``u_strip.u_error_sum.slot[3][7]$_SDFF_PP0_/CLK``
+block        ``mgmt_clk`` all    ``u_strip.u_packet_port.response_pending[31]$_SDFFE_PP0P_/CLK``
+============ ============ ====== ====================================================================
+
+The block's pins are registers of the strip, since the mean arrival is taken
+over the block's own registers and leaves the tiles out.
+
+Sign-off reads the kit's Liberty with its own copies of the sequential cells,
+which drop the conditions on the clock gates' clock arcs. With the kit's
+files as they are, OpenSTA disables those arcs when ``scan_enable`` is held
+at 1, so in scan shift every register behind a clock gate loses its clock,
+the tile's reference pins among them, and the port paths of the shift files
+are not timed. Scan shift must be timed with the same change to the kit's
+clock gates. In functional mode, with ``scan_enable`` held at 0, the arcs
+stay enabled.
+
+10.3 Parasitics
+---------------
+
+The kit has one set of extraction rules (``rcx_patterns.rules``), a single
+model that names no corner. Sign-off extracts each level once with it and
+times SS, TT and FF on the same parasitics, so one SPEF a level is delivered
+under the name of that nominal RC corner. No other RC corner is derived by
+scaling. The combination of views that sign-off timed at each delay corner
+is given in the next table.
+
+============ ======================= ======================= ========================= =====================================
+Delay corner Kit Liberty             Tile view               Parasitics                Constraints
+============ ======================= ======================= ========================= =====================================
+SS           ``*_SS_*`` (slow)       ``..._slow.lib``        ``*_nominal.spef``        ``*_func_SS.sdc``, ``*_shift_SS.sdc``
+TT           ``*_TT_*`` (typical)    ``..._typical.lib``     ``*_nominal.spef``        ``*_func_TT.sdc``, ``*_shift_TT.sdc``
+FF           ``*_FF_*`` (fast)       ``..._fast.lib``        ``*_nominal.spef``        ``*_func_FF.sdc``, ``*_shift_FF.sdc``
+============ ======================= ======================= ========================= =====================================
+
+10.4 Layout
+-----------
+
+The block GDS defines every cell once and holds each shape of a cell as
+often as the cell's source does. The strip's standard cells come from the
+kit's cell GDS, the sixteen tile instances are placed as in the block's DEF,
+and the tile cell, with every cell under it, equals the tile GDS. The top
+flow reads the tile GDS into a layout of its own and copies only the cells
+that the block lacks, because the tile GDS repeats the standard cells that
+it uses. The kit's cell GDS and the routed DEFs themselves hold some shapes
+twice within a cell, and these are kept as they are. Sign-off's DRC and LVS
+read this GDS.
+
+10.5 Checks
+-----------
+
+``make check-views`` checks the views of both levels. The pins of the LEF,
+Liberty and SPEF are checked against the netlist, and each SDC is read by a
+plain OpenSTA session with the delivered netlist and SPEF and the Liberty
+that sign-off read at its corner (the tile's delivered view at the block).
+An SDC fails on any command that is not SDC, any warning or error of the
+read, any input or output without a delay, constraints as read that differ
+from those of the mode's source file, read with its procedure in OpenROAD as
+sign-off reads it, or a port group (a bus or a single port) whose worst
+setup or hold slack differs from the source's by more than 0.5 ps. The hand-off itself checks the block GDS
+against the tile GDS, the kit's cell GDS and the block's DEF.
+
+10.6 Rebuilding
 ---------------
 
 The views are rebuilt from a clean checkout in three steps:
@@ -318,20 +414,24 @@ The views are rebuilt from a clean checkout in three steps:
    sign-off.
 2. ``make signoff-top`` builds the block on that tile, writes the bump plan
    and runs the block's sign-off.
-3. ``make handoff`` collects the views.
+3. ``make handoff`` collects the views, and ``make check-views`` checks
+   them.
 
 ``make handoff`` reads ``build/tile``, ``build/top`` and the two sign-off
-parasitics folders by default. ``HANDOFF_TILE``, ``HANDOFF_TOP``,
+runs by default. ``HANDOFF_TILE``, ``HANDOFF_TOP``,
 ``HANDOFF_TILE_PARASITICS``, ``HANDOFF_TOP_PARASITICS`` and ``HANDOFF_OUT``
-point it at other folders, which are read as they are.
+point it at other folders, which are read as they are. Each sign-off
+parasitics folder must keep its run's ``timing`` folder beside it, from which
+the Liberty files and the reference pins of each session are read.
 
 11. Open items
 ==============
 
-No item is open. Both levels are SIGNOFF PASS in run closing-2, and the
-project's own checks passed on it, flat timing included (92.0 ps of skew
-across the block, 49.3 ps in the worst tile). The weaknesses that integration should know are listed
-in the next table.
+No item is open. Both levels are SIGNOFF PASS in run closing-2 and again in
+the release runs of release 1.0.1 (``runs/release-1.0.1.rst``), and the
+project's own checks passed on both, flat timing included (92.0 ps of skew
+across the block, 49.3 ps in the worst tile, run closing-2). The weaknesses
+that integration should know are listed in the next table.
 
 ============================ ==============================================
 Item                         State
@@ -339,11 +439,14 @@ Item                         State
 thin slack                   setup +1.47 ps and hold +0.28 ps in the tile,
                              setup +0.95 ps and hold +2.8 ps at the top,
                              +2.6 ps of hold in flat timing at FF
-block GDS                    the standard cells' shapes are held twice,
-                             once from the cell library and once from the
-                             tile's GDS; both copies are identical
-SPEF per corner              sign-off extracts one RC corner, so the three
-                             files of a level hold the same parasitics
-hand-off SDC                 reads the sign-off tool's ``at_mean_arrival``
-                             procedures, which must be available
+SDC per delay corner         the port delays refer to sign-off's reference
+                             pin of each corner, so each corner has its own
+                             file (section 10.2)
+scan shift timing            the shift files time the ports only with
+                             clock-gate Liberty that leaves the gates' clock
+                             arcs enabled under ``scan_enable`` = 1, as
+                             sign-off's copies do (section 10.2)
+one RC corner                the kit has one set of extraction rules, so
+                             SS and FF were timed on the same nominal
+                             parasitics, with no RC spread (section 10.3)
 ============================ ==============================================

@@ -57,4 +57,8 @@ closing-1    tile, top   n/a       n/a       n/a       n/a        n/a    n/a    
                                                                                       RSZ-3017 when taken on)
 closing-2    make        +0.95     0         +2.8      0          0      strip, SLVT  make signoff, clean clone of a2cd3e0;
              signoff                                                                  flat skew 92.0 ps, tile 49.3 ps
+release-     make,       +0.95     0         +2.8      0          0      strip, SLVT  rebuilt from 586525d on a new machine, as
+1.0.1        release                                                                  many swaps and same figures as closing-2;
+                                                                                      block GDS once a cell, DRC and LVS pass;
+                                                                                      --release PASS at both levels with faults
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================

@@ -10,22 +10,28 @@ comes from a Godard timing-error detector, a proportional-integral loop and a
 
 ![routed block: tiles 0 to 7, the strip, tiles 15 to 8](runs/closing-2.png)
 
-**The design is signed off, as release 1.0.** Run closing-2, `make
+**The design is signed off, as release 1.0.1.** Run closing-2, `make
 signoff` on a clean clone of commit a2cd3e0, gave SIGNOFF PASS at both
 levels (the tile `rx_timing_tile` and the block `rx_timing`), and every one
 of the project's own checks passed, among them flat timing across the
 hierarchy with 92.0 ps of clock skew across the block (limit 100 ps) and
-49.3 ps in the worst tile (design target 55 ps). The run is recorded in
-`runs/closing.rst`. The RTL was frozen at commit c8abc20 and changed once
-since, with its reason (specification section 11). Slack is thin at both
-levels (setup +1.47 ps in the tile and +0.95 ps at the top), and the
-other weaknesses are listed in the integration notes (section 11).
+49.3 ps in the worst tile (design target 55 ps). Release 1.0.1 keeps that
+design and changes only the hand-off views, their checks, the bench and the
+sign-off configuration. Its run, release-1.0.1, rebuilt the databases from
+committed files, gave the same figures, and passed `signoff run --release`
+at both levels (`runs/release-1.0.1.rst`). The RTL was frozen at commit
+c8abc20 and changed once since, with its reason (specification section
+11). Slack is thin at both levels (setup +1.47 ps in the tile and +0.95 ps
+at the top), and the other weaknesses are listed in the integration notes
+(section 11).
 
 ## Targets and results
 
 The figures below come from run closing-2, `make signoff` on a clean clone
-of commit a2cd3e0, unless the last column names another run. Runs are
-recorded in `runs/`, and sign-off figures are the `signoff` command's own.
+of commit a2cd3e0, unless the last column names another run. Run
+release-1.0.1 measured every sign-off and flat-timing figure of the table
+again on the rebuilt databases and got the same values. Runs are recorded
+in `runs/`, and sign-off figures are the `signoff` command's own.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,25 +51,40 @@ recorded in `runs/`, and sign-off figures are the `signoff` command's own.
 | Starting utilization of the tile | 58% | 57.5% start, 67.9% routed | closing-2 |
 | Channels | 8 um or less | 4.008 um | closing-2 |
 | SLVT share | 25% or less | 3.2% of the block's 472,603 cells | closing-2 |
-| Line and branch coverage | 90% | 100%, 100% at both levels | closing-2 |
+| Line and branch coverage | 90% | 100%, 100% at both levels | release-1.0.1 |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control | tile 27 and 18, block 30 and 18; the rest reach no port (design review, section 2) | release-1.0.1 |
 | Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan checks and sign-off | closing-2 |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the RTL, constraints and flow of commit a2cd3e0, signed off
-in run closing-2. Later commits change only records and documents.
-`signoff run --release` gave SIGNOFF PASS at both levels on databases whose
-final DEF equals that run's byte for byte (`runs/closing.rst`, section 4):
+Release 1.0.1 is commit cd54d14. Its RTL, constraints and flow up to the
+routed databases are those of release 1.0 (commit a2cd3e0), and later
+commits change only records and documents. Against release 1.0 it changes
+the following:
 
-    SIGNOFF PASS rx_timing_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS rx_timing: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+- Each delivered SDC is plain SDC for one mode and delay corner, with every
+  port delay on the register clock pin that sign-off chose at that corner,
+  and reads without the sign-off tool.
+- The block GDS defines every cell once, with its shapes once.
+- One SPEF a level is delivered, named for the kit's single nominal RC
+  corner.
+- The view check reads each SDC in plain OpenSTA and compares every port
+  group's slack with the source constraints, and fails a doubled shape in
+  the GDS. Both were seen to fail on release 1.0's views.
+- Four sign-off faults of this block's own hazards are configured
+  (`tests/faults/`), and the bench has two more runs, `resets` and
+  `exchange`.
+- `runs/signoff.csv` holds the figures recorded on the release databases.
+
+`signoff run --release` gave SIGNOFF PASS at both levels in run
+release-1.0.1, with every fault caught:
+
+    SIGNOFF PASS rx_timing_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS rx_timing: 31 passed; not applicable: frozen, antenna, rebuilt
 
 The hand-off views are rebuilt by `make handoff` (integration notes,
-section 10). A new user's trial, a clone of commit 9dad8af with an empty
-home folder and `make test` as below, passed in 18 min 25 s. The same trial
-on commit a2cd3e0 passed `make test` in 22 min 18 s on a machine shared
-with other runs, and `make handoff` on the databases of run closing-2 wrote
-its 19 views with every check passing.
+section 10). In run release-1.0.1 it wrote 23 views, and `make check-views`
+passed at both levels. Release 1.0 is recorded in `runs/closing.rst`.
 
 ## Use
 
@@ -92,11 +113,15 @@ stage reruns when the content of its inputs changes.
 
 `make handoff` writes the views that chip integration reads into
 `build/handoff/` from both levels' sign-off runs: the tile's abstract,
-Liberty at slow, typical and fast, GDS, netlist, SPEF per corner and SDC by
-mode, and the block's GDS with the tiles merged, abstract, netlist, SPEF per
-corner and SDC by mode. `make check-views` checks their pins and arcs
-against the netlists, and `make pin-orders` writes the pin order tables
-`doc/pin_order_tile.rst` and `doc/pin_order_block.rst`. The integration
+Liberty at slow, typical and fast, GDS, netlist, one SPEF of the kit's
+nominal RC corner and plain SDC for each mode and delay corner, and the
+block's GDS with every cell once and the sixteen tiles placed, abstract,
+netlist, SPEF and SDC in the same form, 23 views in all. `make check-views`
+checks their pins and arcs against the netlists and reads each SDC in a
+plain OpenSTA session, which must give every port group's slack within
+0.5 ps of the source constraints. The block GDS is checked against the tile
+GDS, the kit's cells and the DEF. `make pin-orders` writes the pin order
+tables `doc/pin_order_tile.rst` and `doc/pin_order_block.rst`. The integration
 notes are `doc/integration.rst`.
 
 Tools needed, all installed on the build machine: `signoff` (the project's
