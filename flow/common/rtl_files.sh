@@ -20,7 +20,8 @@ while [ -n "$todo" ]; do
     fi
     found="$found $module"
     below=$(sed -n 's/^[[:space:]]*\(rx_timing_[A-Za-z0-9_]*\)[[:space:]]\{1,\}[#A-Za-z_].*/\1/p' "$file" | sort -u)
-    todo="$todo $below"
+    # Unquoted, so that a leaf leaves no lone blank for the loop to read.
+    todo=$(echo $todo $below)
 done
 
 echo rtl/rx_timing_pkg.sv
