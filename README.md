@@ -97,8 +97,9 @@ It runs the reference model's self-test, checks that the directed cases in
 bench, coverage and mutants, runs the four-state reset check in Icarus
 (and sees it fail on its bad input), takes the tile and the top through
 placement with their floorplan checks (each seen to fail on its bad inputs),
-and runs `signoff --early` on both levels. It took 18 minutes 25 seconds
-on a clean clone of commit 9dad8af with an empty home folder.
+and runs `signoff --early` on both levels. Through `.ci/run` on a clean
+clone of commit cd54d14 with an empty home folder it passed in 26 min 7 s,
+on a machine that was also running the scan shift and four-state checks.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the tile
 first, whose views the top reads), runs `signoff` on each, writes the
