@@ -13,6 +13,7 @@ all: test
 
 include flow/tile.mk
 include flow/top.mk
+include flow/eco.mk
 include $(sort $(wildcard scripts/*.mk))
 
 # -----------------------------------------------------------------------------
@@ -51,10 +52,11 @@ test: model-test cases-check function four-state-rtl four-state-fails check-view
 # -----------------------------------------------------------------------------
 # Each level is built to GDS and signed off, the tile first, since the top
 # reads its views and its sign-off run. The top is built by a make of its
-# own, which then finds the tile's final views. The hand-off views are
-# written from both sign-off runs, the project's own checks run after
-# them, and every failure is reported at the end.
-.PHONY: signoff signoff-tile signoff-top own-checks
+# own, which then finds the tile's final views. Release 1.1 is the ECO on
+# the top's routed database, signed off after it. The project's own checks
+# run on release 1.0.1 and on the ECO block, whose hand-off views are the
+# release's, and every failure is reported at the end.
+.PHONY: signoff signoff-tile signoff-top signoff-eco own-checks
 
 signoff-tile:
 	$(MAKE) tile-gds tile-views
@@ -63,6 +65,10 @@ signoff-tile:
 signoff-top:
 	$(MAKE) top-gds top-bumps
 	$(SIGNOFF) run signoff/rx_timing.toml
+
+signoff-eco:
+	$(MAKE) eco
+	$(SIGNOFF) run signoff/rx_timing_eco.toml
 
 OWN_CHECKS ?= check-floorplan top-check check-pin-alignment pin-orders-check check-cells flat-timing idle-power \
               scan-shift-tile scan-shift-top four-state check-views
@@ -79,7 +85,9 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-tile || failed="$$failed tile"; \
 	$(MAKE) --no-print-directory signoff-top || failed="$$failed top"; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level SIGNOFF PASS or OPEN, own checks passed"

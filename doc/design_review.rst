@@ -110,3 +110,49 @@ M7   S gate enable without  none     Tile control mutant 111: the reset lost fro
                                      the S data registers holding samples.        them, so stale samples reach a window only   rx_timing testbench, section 6
                                                                                   as zeros.
 ==== ====================== ======== ============================================ ============================================ ========================================
+
+3. Frequency limit
+==================
+
+The frequency limit of release 1.1 was worked through before its RTL was
+written, from the requirements and the changed specification alone: limits
+of 0 and of the full range, a write of FREQ_LIMIT in the cycle of an update,
+FREEZE and CLEAR_INTEGRATORS together with a limit, and the integrator's
+saturation at 40 bits. A cycle model of the text was run on directed and
+random cases, and the clipped port path was synthesized alone as a timing
+estimate. The faults found are listed in the next table, and the
+specification and interface were corrected for each.
+
+==== ====================== ======== ============================================ ============================================ ========================================
+ID   Title                  Severity Failing case                                 Fix                                          Covered by
+==== ====================== ======== ============================================ ============================================ ========================================
+L1   Clip in front of the   serious  A comparison and a multiplexer between the   The clipped word is registered, so the port  sign-off setup of freq_word in func mode
+     port misses the output          freq register and freq_word took 462.6 ps of follows the freq register by one cycle (edge at every corner; the bench compares
+     budget                          the 450 ps that the 550 ps output budget     t+9). The latency is stated in the interface freq_word with the model in every cycle
+                                     leaves, before wires and derates. The ECO    and the integration notes.
+                                     trial at global routing read -296 ps.
+L2   Hold decision one      moderate L = 3000, KFP 31, KFI 0, acc -2560: the hold The lag is stated with its bound of one acc   model checks in model/test_model.py;
+     update late                     decision reads the freq of the previous      step, 2^(23-KFI) LSB of the word, below 1    cases limit_mid, limit_zero, limit_top
+                                                                                                                               bit-exact against the model
+                                     update, so the integrator takes one step     LSB at the reset KFI. Deciding on the new
+                                     into the limit and the word leaves it one    freq would put the comparison behind the
+                                     update late, against text that said no step  word's adder, which has no time left.
+                                     is taken.
+L3   FREEZE said to hold    moderate FREEZE set, word 1000, FREQ_LIMIT written    FREEZE holds the freq register, and the word bench limit test (lock run), frozen-word
+     the port word                   100: the limit section changes the word, the at the port still follows FREQ_LIMIT         step with FREQ_LIMIT writes
+                                     CONTROL table said it holds.                 (interface 4.1, specification 4.4 and 5).
+L4   Chain 8 length stale   moderate The limit adds flip-flops to the strip, and  Chain lengths of release 1.1 are given from  own scan shift check on the ECO netlist
+                                     a shift test taken from the text expects the the ECO's stitch record.
+                                     old length of chain 8.
+L5   LIMITED at exactly     moderate L = 100 and freq = 100: "held at the limit"  LIMITED is set only where freq lies beyond   bench limit test, word exactly at +/-L
+     the limit                       reads 1, freq > L reads 0.                   +/-L, in both documents.                     and one LSB beyond
+L6   STATUS read at a       minor    A STATUS read whose execution edge sets      STATUS and FREQ_LIMIT join the list of reads bench limit test, every read against
+     changing edge                   LIMITED was not in the list of reads that    that return the value before the edge.       the model's candidates for its edge
+                                     return the value before the edge.
+L7   L = 0x7FFF acts on     minor    freq saturates at 32767, which is never      Stated: a limit on both sides must be        case limit_top
+     one side                        above 0x7FFF, so only the negative side is   0x7FFE or less.
+                                     clipped and held.
+L8   A read that cannot     minor    A FREQ read at the execution edge of a       The clause was removed.                      none needed
+     meet the write                  FREQ_LIMIT write: the port serves one
+                                     request at a time.
+==== ====================== ======== ============================================ ============================================ ========================================

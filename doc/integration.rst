@@ -252,9 +252,14 @@ Chain   Clock      Path                           Flip-flops
 4       clk        tile chain 0, tiles 15 to 8    4,064
 5 to 7  clk        tile chains 1 to 3, tiles 15   4,072 each
                    to 8
-8       clk        strip                          790
+8       clk        strip                          823 (790 in release
+                                                  1.0.1)
 9       mgmt_clk   strip                          124
 ======= ========== ============================== ================
+
+Release 1.1 adds 33 flip-flops to chain 8: the frequency limit's register,
+its registered frequency word and STATUS.LIMITED. They sit ahead of the
+register ``u_loop_filter.freq[0]``, so both ends of the chain are unchanged.
 
 Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``. The block holds
 33,474 scan flip-flops in all, and a shift through every chain of the final

@@ -78,7 +78,8 @@ Port             Dir   Bits  Description
 ``bin_yb_i``     in    160   bin b of polarization Y, in-phase
 ``bin_yb_q``     in    160   bin b of polarization Y, quadrature
 ``bin_valid``    in    16    bit k: the bins of tile k are valid
-``freq_word``    out   16    frequency word to the ADC clock synthesizer
+``freq_word``    out   16    frequency word to the ADC clock synthesizer,
+                             limited by FREQ_LIMIT
 ================ ===== ===== ======================================================
 
 Bins are 10-bit two's complement numbers. The bins of tile k occupy bits
@@ -88,7 +89,10 @@ number. One LSB raises the ADC sample rate by 2^-26 of its nominal value
 
 The streams never stall. Samples presented with ``adc_valid`` high at clock
 edge t leave on ``out_*`` just after edge t+9, with ``out_valid`` high. The
-timing of the loop is given in section 4 of the specification.
+timing of the loop is given in section 4 of the specification. Bins presented
+at edge t change ``freq_word`` just after edge t+9. In release 1.0.1 it
+changed just after edge t+8, since the limit's register was added in
+release 1.1.
 
 2.3 Management packet port
 --------------------------
@@ -158,12 +162,18 @@ Addr Name           Access Reset      Content
 0x03 PHASE          RW     0          phase accumulator, bits 23:0,
                                       sign-extended on read
 0x04 STATUS         RO     0          loop status, see 4.3
-0x05 FREQ           RO     0          frequency word, sign-extended
+0x05 FREQ           RO     0          frequency word at the port,
+                                      sign-extended
 0x06 SLIP_COUNT     RO     0          bits 15:0 positive wraps, bits 31:16
                                       negative wraps, each modulo 2^16
 0x07 INTEG          RO     0          loop integrator
 0x08 FREQ_INTEG     RO     0          frequency integrator, bits 39:8
+0x09 FREQ_LIMIT     RW     0x00008000 magnitude limit of the frequency word,
+                                      see 4.5
 ==== ============== ====== ========== ==========================================
+
+FREQ_LIMIT and STATUS.LIMITED were added in release 1.1. Release 1.0.1
+answers a read or write of address 0x09 with an error response.
 
 4.1 CONTROL
 -----------
@@ -175,10 +185,11 @@ execution edge of a write that sets them and read as 0.
 Bit Name                 Function
 === ==================== ======================================================
 0   FREEZE               1 holds both integrators, the accumulator and the
-                         frequency word
+                         loop's frequency word, which FREQ_LIMIT still limits
 1   CLEAR_INTEGRATORS    writing 1 clears the loop and frequency integrators
                          (integ and fint), nothing else
-2   CLEAR_COUNTERS       writing 1 clears SLIP_COUNT and STATUS.MISMATCH
+2   CLEAR_COUNTERS       writing 1 clears SLIP_COUNT, STATUS.MISMATCH and
+                         STATUS.LIMITED
 === ==================== ======================================================
 
 4.2 GAINS
@@ -212,7 +223,11 @@ Bit Name         Meaning
                  FREEZE clear)
 1   MISMATCH     sticky: in some cycle some but not all of the 16 partial
                  errors were valid
+2   LIMITED      sticky: in some cycle the loop's frequency word lay beyond
+                 +/-L of FREQ_LIMIT, so the word at the port was clipped
 === ============ ==============================================================
+
+The sticky bits are cleared by CONTROL.CLEAR_COUNTERS and by a core reset.
 
 4.4 Requests that meet
 ----------------------
@@ -226,10 +241,19 @@ outcomes are fixed as follows.
 * A write to PHASE in a cycle in which the accumulator would take a step: the
   written value is loaded and that step is discarded. A wrap that the step
   would have made is not counted.
-* A read of SLIP_COUNT, PHASE, INTEG, FREQ_INTEG or FREQ in a cycle in which
-  the register changes: the read returns the value held before that edge.
+* A read of SLIP_COUNT, PHASE, STATUS, INTEG, FREQ_INTEG, FREQ or FREQ_LIMIT
+  in a cycle in which the register changes: the read returns the value held
+  before that edge.
 * CLEAR_COUNTERS in a cycle in which a wrap occurs: the counters read 0 after
   the edge, and that wrap is not counted.
+* CLEAR_COUNTERS in a cycle in which the loop's frequency word lies beyond the
+  limit: LIMITED reads 0 after the edge and is set again at the next edge if
+  the word is still beyond it.
+* A write to FREQ_LIMIT while the loop updates: the word at the port is
+  limited by the new value from just after the edge that follows the
+  execution edge, also while the loop is frozen. The hold decision of the
+  frequency integrator and the word loaded at the execution edge use the old
+  value.
 * CLEAR_INTEGRATORS in a cycle in which an integrator would update: the
   integrator reads 0 after the edge.
 * Back-to-back packets: served in order, see section 3.
@@ -237,6 +261,19 @@ outcomes are fixed as follows.
   leaves reset: ``mgmt_in_ready`` is low and no word moves. A request that
   was partly received when either reset was asserted is discarded, as is its
   response, and the first word accepted after the reset is taken as a header.
+
+4.5 FREQ_LIMIT
+--------------
+
+FREQ_LIMIT holds the magnitude limit L of the frequency word in bits 15:0,
+as an unsigned number. Bits 31:16 are ignored on write and read as 0. The word
+at ``freq_word`` and in FREQ is the loop's frequency word clipped to the range
+-L to +L, and while the word is held at a limit the frequency integrator skips
+every step that would drive it further into that limit. The rule is given edge
+by edge in section 4.4 of the specification. The reset value 0x8000, and any
+value above it, leaves the word unlimited. L = 0 holds the word at 0. Since
+only bits 15:0 are kept, a write of 0x00010000 sets L = 0. The word itself
+saturates at 0x7FFF, so L = 0x7FFF limits the negative side only.
 
 5. Tile ports
 =============

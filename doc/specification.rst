@@ -168,7 +168,7 @@ the GAINS register.
                             step  <= asr(S, KP) + asr(integ, 8)
     edge t+6, otherwise:    integ holds, step <= 0
     edge t+7:               acc   <= wrap24(acc + step)
-    edge t+8, if update:    fint  <= sat40(fint + acc)
+    edge t+8, if update:    fint  <= hold ? fint : sat40(fint + acc)
                             freq  <= sat16(-(asr(acc, KFP) + asr(fint, KFI)))
     edge t+8, otherwise:    fint and freq hold
 
@@ -178,6 +178,9 @@ The accumulator unit is 2^-23 sample, the loop integrator's 2^-31 sample per
 cycle. A positive wrap (acc + step at least 2^23) means two samples are
 repeated in the output stream, a negative wrap (acc + step below -2^23) that
 two are dropped. SLIP_COUNT counts each kind.
+
+``hold`` is the frequency limit's condition of section 4.4. At the reset
+value of FREQ_LIMIT it is never true.
 
 The frequency word is a proportional plus integral term of the phase word,
 not of the error. The synthesizer integrates frequency into phase, so with an
@@ -189,13 +192,15 @@ frequency LSB moves the phase by 4 accumulator LSB per cycle. At the reset
 gains (KFP 12, KFI 24) the outer loop has a natural frequency of about 2^-11
 rad per cycle and a damping factor near 1, about seven times below the inner
 loop. KFI 24 is the largest shift at which the 40-bit frequency integrator can
-still reach the whole range of the frequency word. The integrator has no
-anti-windup, so a loop driven to a limit of the frequency word recovers
-slowly.
+still reach the whole range of the frequency word. A loop driven to the
+saturation of the frequency word itself has no anti-windup and recovers
+slowly, so a chip that limits the synthesizer's pull range sets FREQ_LIMIT
+instead (section 4.4).
 
 The step register is 25 bits wide, because asr(S, KP) + asr(integ, 8) can
 reach 2^23 + 2^18 in magnitude. A sum acc + step beyond 2^24 still counts as
-one wrap. The frequency word at the port is the freq register itself. The
+one wrap. The frequency word at the port is the freq register limited to
+FREQ_LIMIT (section 4.4). The
 floor of asr(S, KI) biases the loop integrator by up to one LSB per update
 towards negative values, which is below the resolution that the loop needs.
 
@@ -218,6 +223,70 @@ phase accumulator                                  1
 outward phase broadcast to every tile's register   1
 total                                              9
 ================================================== =======
+
+4.4 Frequency limit
+-------------------
+
+The ADC clock synthesizer accepts the frequency word only within a pull range
+that the chip sets for each part. FREQ_LIMIT (interface section 4.5) holds the
+magnitude limit L, an unsigned 16-bit number. The word at the port is the freq
+register clipped to the range -L to +L, registered once more. While the word is clipped, the
+frequency integrator skips every step that would drive it further into that
+limit (conditional integration). The proportional path, the loop integrator
+and the accumulator are not affected.
+
+Every term below is formed from register values before the edge, with freq
+and L compared as integers:
+
+::
+
+    high      = freq > L
+    low       = freq < -L
+    hold      = (high and acc < 0) or (low and acc > 0)
+    edge t+8, if update:    fint <= hold ? fint : sat40(fint + acc)
+    every edge:             freq_word <= high ? L : low ? -L : freq
+                            LIMITED <= 0 if CLEAR_COUNTERS executes,
+                            else LIMITED or high or low
+
+A core reset clears ``freq_word`` and LIMITED and sets L to 0x8000.
+
+An acc below zero makes fint smaller and the next freq larger, so with the
+word held at +L such a step is skipped, and the opposite step is taken. With
+L at 0x8000 or above neither high nor low can be true, because freq lies in
+-2^15 to 2^15 - 1, so the block behaves exactly as it does without a limit.
+The reset value is 0x8000. L = 0 holds the word at 0. Because freq itself
+saturates at 2^15 - 1, L = 0x7FFF clips only the negative side, and a limit
+that acts on both sides must be 0x7FFE or less.
+
+The decision at an update uses the freq of the previous update, since the
+new freq is formed in the same cycle as the integrator step. The integrator
+can therefore take one step into the limit in the update at which the word
+first goes past it. That step is one acc, so it moves the word by at most
+2^(23-KFI) LSB, which is below 1 LSB at the reset KFI of 24. A decision on the
+new freq would put the comparison behind the frequency word's adder, which
+has no time left in its cycle (section 8).
+
+``freq_word`` is a register of its own, loaded at every edge, so the word at
+the port follows the freq register by one cycle: bins presented at edge t
+change it just after edge t+9. In release 1.0.1 the port was the freq
+register itself, and changed just after edge t+8. A comparison and a
+multiplexer between the freq register and the port left about 300 ps too
+little for the output budget of section 8.3 (ECO trial at global routing),
+and loading the register with the clipped new freq would put the comparison
+behind the frequency word's adder, which has no time left in its cycle.
+FREEZE holds the freq register, not the word at the port. A write of
+FREQ_LIMIT therefore limits the word from just after the edge that follows
+its execution edge, also while the loop is frozen, and the hold decision at
+the execution edge still uses the old limit. CLEAR_INTEGRATORS wins over a
+held step. FREEZE and invalid bins stop the update, so there is no step to
+hold. STATUS.LIMITED is sticky. It is set at the first edge after any cycle
+in which freq lies beyond the limit (high or low), whether the loop updates
+or not. A word exactly at +L or -L does not set it. It is cleared only by
+CLEAR_COUNTERS or a core reset. A CLEAR_COUNTERS at an edge at which freq is
+still beyond the limit reads 0 after that edge and 1 again after the next.
+
+The limit is added to release 1.0.1 as a functional change of the routed
+block (release 1.1). The tiles are not changed.
 
 5. Resets, freeze and idle
 ==========================
@@ -253,8 +322,9 @@ Each reset must be held low for at least 16 cycles of ``clk`` and 4 cycles of
 domains, the broadcast stage and the handshake of the crossing. The resets may
 be asserted together or alone, in any cycle of a transfer.
 
-The loop is frozen, with both integrators, the accumulator and the frequency
-word holding, while CONTROL.FREEZE is set or while the bins are invalid. Idle
+The loop is frozen, with both integrators, the accumulator and the freq
+register holding, while CONTROL.FREEZE is set or while the bins are invalid.
+The word at the port still follows FREQ_LIMIT (section 4.4). Idle
 is the low-power state of a dark line: the clock runs, ``adc_valid`` and
 ``bin_valid`` are low, the loop is frozen and the packet port is alive. The
 data registers of every tile are clock-gated by the valid pipeline, and each
@@ -580,3 +650,41 @@ in its commit. The first such change clocks each tile's A registers without
 a gate (run record top-final: the ``adc_valid`` broadcast into the gate
 enables missed setup by 141 ps at global route). Coverage (90% of lines and branches, at both levels) runs in
 CI from freeze on.
+
+12. Release 1.1
+===============
+
+Release 1.1 adds the frequency limit of section 4.4 as a functional ECO on
+the routed block of release 1.0.1. The tiles are not touched, and their GDS
+and views are those of release 1.0.1. The RTL, model and test changes are
+patches that make applies to a copy of the sources, and the strip is changed
+by a script on release 1.0.1's routed database. The added logic is written
+against the nets of the existing registers, synthesized alone and stitched
+in, with its 33 flip-flops (FREQ_LIMIT, the registered word and LIMITED) on
+chain 8. The nine inverters that drove the frequency word's port buffers
+from the freq register lose every load and are removed.
+
+The new cells are placed in the fill near the cells they connect to, two
+sites apart, and never under the M7 supply straps, whose via stacks leave
+no vertical M3 track. No cell of release 1.0.1 moves. The ECO's nets are
+routed together with the nets whose wires on M1 to M5 pass within 2 um of a
+cell that an ECO net reaches, except those that reach a cell under a strap.
+Every other net keeps its wires of release 1.0.1, held as an obstacle while
+the router runs.
+
+The ECO's own targets are listed in the next table. They stand as goals in
+its sign-off configuration, next to the block's limits, which it keeps.
+
+===================================== ================== =====================================================
+Target                                Bound              Reason
+===================================== ================== =====================================================
+cells of release 1.0.1 moved          none               the routed block and its sign-off stand, and only
+                                                         fill under the new cells is taken away
+pins, pin order and outline           unchanged          the block's integration is not touched
+cells added                           1,500 or fewer     670 cells of ECO logic and the fill of the gaps
+                                                         left around them
+nets rerouted                         3,500 or fewer     the ECO's own nets and the neighbours over its cells
+setup and hold slack, every corner    0 or more          the block's limits, with no margin given up
+and mode
+DRC                                   no judged marker   no class of error beyond release 1.0.1's
+===================================== ================== =====================================================

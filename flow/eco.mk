@@ -1,0 +1,140 @@
+# ============================================================================
+# eco.mk : release 1.1, frequency limit as an ECO on the routed block
+# ============================================================================
+
+# Release 1.0.1's sources and flow stay as they are. The patches in eco/
+# are applied to a copy in $(ECO)/src, whose directed cases its own
+# generator writes. The ECO logic is synthesized on its own and stitched
+# into release 1.0.1's routed block, and the copy's RTL is synthesized whole
+# as the netlist that the ECO must equal.
+
+ECO          := build/eco
+ECO_SRC      := $(ECO)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_START    := $(TOP)/final.odb
+ECO_LEVEL     = LEVEL=top STAGE_IN=$(1) STAGE_OUT=$(2)
+
+.PHONY: eco eco-src eco-synth eco-stitch eco-route eco-final eco-gds eco-image
+
+# ----------------------------------------------------------------------------
+# 1 Patched sources
+# ----------------------------------------------------------------------------
+ECO_COPIED := $(shell git ls-files rtl tb model tests/cases design.json 2>/dev/null)
+
+$(ECO)/stamps/src.sha: top-force
+	@$(TOP_STAMP) $@ $(ECO_COPIED) $(ECO_PATCHES) flow/eco/design_json.py
+
+$(ECO)/design.json: $(ECO)/stamps/src.sha
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	    echo "ECO: applying $$patch"; \
+	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@$(PYTHON) $(ECO_SRC)/model/make_cases.py > $(ECO)/cases.log
+	@$(PYTHON) $(ECO_SRC)/model/make_cases.py --check >> $(ECO)/cases.log
+	@$(PYTHON) flow/eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+eco-src: $(ECO)/design.json
+
+# ----------------------------------------------------------------------------
+# 2 Synthesis of the patched RTL, and of the ECO logic alone
+# ----------------------------------------------------------------------------
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL_FILES))
+ECO_ORFS      := $(ECO)/orfs/results/asap7/rx_timing/base
+
+$(ECO)/stamps/synth.sha: $(ECO)/design.json top-force
+	@$(TOP_STAMP) $@ $(ECO_RTL_FILES) flow/top/config.mk -- "$(TOP_DONT_USE)"
+
+$(ECO)/1_synth.v: $(ECO)/stamps/synth.sha
+	@rm -rf $(ECO)/orfs
+	@mkdir -p $(ECO)/orfs
+	@awk '/^module rx_timing_tile/,/^\);/' $(ECO_SRC)/rtl/rx_timing_tile.sv > $(ECO)/orfs/rx_timing_tile_ports.sv
+	@echo endmodule >> $(ECO)/orfs/rx_timing_tile_ports.sv
+	@$(TOP_LOGGED) $(ECO)/logs/1_synth.log $(TOP_RUN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	    DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(ECO)/orfs) \
+	    TOP_RTL="$(abspath $(ECO_SRC)/rtl/rx_timing_pkg.sv $(ECO_SRC)/rtl/rx_timing.sv $(ECO)/orfs/rx_timing_tile_ports.sv $(filter-out $(ECO_SRC)/rtl/rx_timing_pkg.sv $(ECO_SRC)/rtl/rx_timing.sv $(ECO_SRC)/rtl/rx_timing_tile.sv,$(ECO_RTL_FILES)))" \
+	    DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=4 $(abspath $(ECO_ORFS))/1_2_yosys.v
+	@cp $(ECO_ORFS)/1_2_yosys.v $@
+
+# Register names of the patched RTL's strip, which the ECO's flip-flops take
+$(ECO)/rtl_registers.txt: $(ECO)/1_synth.v
+	@grep -oE '^ +[A-Za-z0-9_]+ +\\u_strip\.[^ ]+\$$[^ ]+' $< | awk '{ print substr($$2, 2) }' | sort > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "ECO: $$(wc -l < $@) strip registers in the patched RTL's synthesis"
+
+ECO_LOGIC_ORFS := $(ECO)/logic/results/asap7/rx_timing_limit_logic/base
+
+$(ECO)/stamps/logic.sha: top-force
+	@$(TOP_STAMP) $@ flow/eco/limit_logic.sv flow/eco/config.mk flow/eco/netlist_to_tcl.py -- "$(TOP_DONT_USE)"
+
+$(ECO)/limit_logic.tcl: $(ECO)/stamps/logic.sha
+	@rm -rf $(ECO)/logic
+	@mkdir -p $(ECO)/logic
+	@$(TOP_LOGGED) $(ECO)/logs/1_logic.log $(TOP_RUN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	    DESIGN_CONFIG=$(abspath flow/eco/config.mk) WORK_HOME=$(abspath $(ECO)/logic) \
+	    ECO_RTL="$(abspath flow/eco/limit_logic.sv)" \
+	    DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=4 $(abspath $(ECO_LOGIC_ORFS))/1_2_yosys.v
+	@cp $(ECO_LOGIC_ORFS)/1_2_yosys.v $(ECO)/limit_logic.v
+	@$(PYTHON) flow/eco/netlist_to_tcl.py $(ECO)/limit_logic.v $@
+
+eco-synth: $(ECO)/1_synth.v $(ECO)/limit_logic.tcl
+
+# ----------------------------------------------------------------------------
+# 3 Stitch and place, 4 routing, 5 final database and GDS
+# ----------------------------------------------------------------------------
+ECO_STAGE := $(TOP_STAGE)
+
+$(ECO)/stamps/stitch.sha: $(ECO_START) $(ECO)/limit_logic.tcl $(ECO)/rtl_registers.txt top-force
+	@$(TOP_STAMP) $@ $(ECO_START) $(ECO)/limit_logic.tcl $(ECO)/rtl_registers.txt flow/eco/stitch.tcl $(ECO_STAGE)
+
+$(ECO)/1_stitch.odb: $(ECO)/stamps/stitch.sha
+	@ECO_CELLS=$(ECO)/limit_logic.tcl ECO_REGISTERS=$(ECO)/rtl_registers.txt $(call ECO_LEVEL,$(ECO_START),$@) \
+	    $(TOP_LOGGED) $(ECO)/logs/1_stitch.log $(TOP_OPENROAD) flow/eco/stitch.tcl
+	@grep '^ECO:' $(ECO)/logs/1_stitch.log
+
+$(ECO)/stamps/route.sha: $(ECO)/1_stitch.odb top-force
+	@$(TOP_STAMP) $@ $(ECO)/1_stitch.odb $(ECO)/1_stitch.nets $(ECO)/1_stitch.cells flow/eco/route.py $(ECO_STAGE)
+
+$(ECO)/3_route.odb: $(ECO)/stamps/route.sha
+	@$(call ECO_LEVEL,$(ECO)/1_stitch.odb,$@) $(TOP_LOGGED) $(ECO)/logs/3_route.log \
+	    $(TOP_RUN) openroad -python -no_init -no_splash -threads 8 -exit flow/eco/route.py
+	@grep '^ECO:' $(ECO)/logs/3_route.log
+
+$(ECO)/stamps/final.sha: $(ECO)/3_route.odb top-force
+	@$(TOP_STAMP) $@ $(ECO)/3_route.odb flow/eco/finish.tcl flow/common/extract.tcl $(ECO_STAGE)
+
+$(ECO)/final.odb: $(ECO)/stamps/final.sha
+	@$(call ECO_LEVEL,$(ECO)/3_route.odb,$@) $(TOP_LOGGED) $(ECO)/logs/8_final.log $(TOP_OPENROAD) flow/eco/finish.tcl
+
+$(ECO)/stamps/gds.sha: $(ECO)/final.odb top-force
+	@$(TOP_STAMP) $@ $(ECO)/final.def build/tile/final.gds $(TOP_TILE_LEF) flow/top/gds.py
+
+$(ECO)/final.gds: $(ECO)/stamps/gds.sha
+	@$(TOP_LOGGED) $(ECO)/logs/8_gds.log $(TOP_RUN) $(PYTHON_EXE) flow/top/gds.py --design rx_timing --def $(ECO)/final.def \
+	    --out $@ --tech $(TOP_GDS_PLATFORM)/KLayout/asap7.lyt --lef $(TOP_GDS_LEFS) --cells $(TOP_GDS_CELLS) \
+	    --macro rx_timing_tile build/tile/final.gds
+
+# The strip's chain 8 gains the ECO's flip-flops.
+$(ECO)/5_scan_chains.txt: $(ECO)/1_stitch.odb $(TOP)/5_scan_chains.txt
+	@flops=$$(grep -c 'SDFHx1' $(ECO)/1_stitch.cells); \
+	    awk -v added=$$flops '$$1 == "chain" && $$2 == 8 { $$NF = $$NF + added } { print }' \
+	    $(TOP)/5_scan_chains.txt > $@
+	@grep '^chain 8' $@
+
+eco-stitch: $(ECO)/1_stitch.odb
+eco-route: $(ECO)/3_route.odb
+eco-final: $(ECO)/final.odb
+eco-gds: $(ECO)/final.gds $(ECO)/5_scan_chains.txt
+eco: eco-synth eco-gds
+
+# Picture of the strip with the ECO's cells
+$(ECO)/final.png: $(ECO)/final.odb flow/eco/image.tcl flow/eco/picture.py
+	@ECO_IMAGE_DB=$(ECO)/final.odb ECO_IMAGE_CELLS=$(ECO)/1_stitch.cells ECO_IMAGE_BOXES=$(ECO)/final_boxes.txt \
+	    $(TOP_LOGGED) $(ECO)/logs/9_boxes.log $(TOP_RUN) openroad -no_init -no_splash -exit flow/eco/image.tcl
+	@QT_QPA_PLATFORM=offscreen $(TOP_LOGGED) $(ECO)/logs/9_image.log \
+	    $(TOP_RUN) $(PYTHON_EXE) flow/eco/picture.py $(ECO)/final_boxes.txt $@
+	@test -s $@
+
+eco-image: $(ECO)/final.png
