@@ -54,8 +54,8 @@ test: model-test cases-check function four-state-rtl four-state-fails check-view
 # reads its views and its sign-off run. The top is built by a make of its
 # own, which then finds the tile's final views. Release 1.1 is the ECO on
 # the top's routed database, signed off after it. The project's own checks
-# run on release 1.0.1 and on the ECO block, whose hand-off views are the
-# release's, and every failure is reported at the end.
+# run on release 1.0.1 and on the ECO block, whose hand-off views go to
+# build/eco/handoff, and every failure is reported at the end.
 .PHONY: signoff signoff-tile signoff-top signoff-eco own-checks
 
 signoff-tile:

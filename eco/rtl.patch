@@ -1,5 +1,5 @@
 diff --git a/rtl/rx_timing_loop_filter.sv b/rtl/rx_timing_loop_filter.sv
-index bff1d56..f8bdcff 100644
+index bff1d56..c03c6ab 100644
 --- a/rtl/rx_timing_loop_filter.sv
 +++ b/rtl/rx_timing_loop_filter.sv
 @@ -22,6 +22,7 @@ module rx_timing_loop_filter
@@ -19,7 +19,19 @@ index bff1d56..f8bdcff 100644
    output logic        [15:0]               slip_positive,
    output logic        [15:0]               slip_negative,
    output logic                             updating,
-@@ -200,7 +203,7 @@ module rx_timing_loop_filter
+@@ -164,6 +167,11 @@ module rx_timing_loop_filter
+   logic        [FREQ_SUM_BITS-1:0] freq_save_carry;
+   logic signed [FREQ_SUM_BITS-1:0] freq_negated;
+   logic signed [15:0]              freq_saturated;
++  logic signed [16:0]              freq_wide;
++  logic signed [16:0]              limit_wide;
++  logic                            beyond_high;
++  logic                            beyond_low;
++  logic                            hold;
+ 
+   assign fint_sum = FINT_SUM_BITS'(fint) + FINT_SUM_BITS'(acc);
+ 
+@@ -200,7 +208,7 @@ module rx_timing_loop_filter
        fint <= '0;
      end else if (clear_integrators) begin
        fint <= '0;
@@ -28,7 +40,7 @@ index bff1d56..f8bdcff 100644
        fint <= fint_saturated;
      end
    end
-@@ -215,4 +218,48 @@ module rx_timing_loop_filter
+@@ -215,4 +223,42 @@ module rx_timing_loop_filter
      end
    end
  
@@ -37,12 +49,6 @@ index bff1d56..f8bdcff 100644
 +  // ---------------------------------------------------------------------------
 +  // The limit is judged on the freq register, since the new freq has no time
 +  // left in its cycle, so the integrator can take one step into the limit.
-+  logic signed [16:0] freq_wide;
-+  logic signed [16:0] limit_wide;
-+  logic               beyond_high;
-+  logic               beyond_low;
-+  logic               hold;
-+
 +  assign freq_wide   = 17'(freq);
 +  assign limit_wide  = {1'b0, freq_limit};
 +  assign beyond_high = freq_wide > limit_wide;

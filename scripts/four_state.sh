@@ -4,7 +4,7 @@
 # ============================================================================
 # Usage: scripts/four_state.sh NAME OUT_DIR CELLS_DIR SOURCE...
 # FOUR_STATE_SETTLE sets the clk cycles after the release of rst_n before
-# the outputs are checked.
+# the outputs are checked, FOUR_STATE_BENCH the testbench file.
 
 set -u -o pipefail
 
@@ -14,6 +14,7 @@ cells=$3
 shift 3
 sources=("$@")
 settle=${FOUR_STATE_SETTLE:-0}
+bench=${FOUR_STATE_BENCH:-tb/four_state_tb.sv}
 
 fail() {
     echo "four-state $name: FAIL, $*" | tee -a "$out/report.txt"
@@ -47,7 +48,7 @@ done
 # ----------------------------------------------------------------------------
 compile() {
     iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb \
-        tb/four_state_tb.sv "${copies[@]}" "$cells/models.v" > "$out/compile.log" 2>&1
+        "$bench" "${copies[@]}" "$cells/models.v" > "$out/compile.log" 2>&1
 }
 
 compile || fail "iverilog stopped, see $out/compile.log"

@@ -23,8 +23,11 @@ HANDOFF_KIT_LEFS        := $(HANDOFF_KIT)/lef/asap7_tech_1x_201209.lef \
 # Views
 # ----------------------------------------------------------------------------
 # The tile flow's own views are used. From the flow's folder they are
-# brought up to date first; any other folder is read as it is.
-handoff: $(if $(filter build/tile,$(HANDOFF_TILE)),tile-views)
+# brought up to date first; any other folder is read as it is, and so is
+# the flow's folder with HANDOFF_TILE_UPDATE empty.
+HANDOFF_TILE_UPDATE ?= $(if $(filter build/tile,$(HANDOFF_TILE)),tile-views)
+
+handoff: $(HANDOFF_TILE_UPDATE)
 	@HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_TILE=$(HANDOFF_TILE) HANDOFF_TILE_VIEWS=$(HANDOFF_TILE_VIEWS) \
 	    HANDOFF_TILE_PARASITICS=$(HANDOFF_TILE_PARASITICS) HANDOFF_TOP=$(HANDOFF_TOP) \
 	    HANDOFF_TOP_PARASITICS=$(HANDOFF_TOP_PARASITICS) HANDOFF_RC_CORNER=$(HANDOFF_RC_CORNER) \

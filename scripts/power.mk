@@ -45,8 +45,11 @@ POWER_PERIOD_NS     ?= 1.0
 POWER_CPU           ?= 10
 POWER_SCRIPT        := scripts/power.sh
 POWER_BAD           := tests/cases/power_bad
-POWER_BENCH         := tb/rx_timing_bench_model.sv tb/rx_timing_tb.sv tb/power_main.cpp tb/power_cells.v
-POWER_RTL           := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+POWER_DESIGN        ?= design.json
+POWER_PACKAGE       ?= rtl/rx_timing_pkg.sv
+POWER_BENCH_DIR     ?= tb
+POWER_BENCH         := $(addprefix $(POWER_BENCH_DIR)/,rx_timing_bench_model.sv rx_timing_tb.sv power_main.cpp) tb/power_cells.v
+POWER_RTL           := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["files"]))')
 POWER_TOP_COPY      := $(POWER)/netlists/rx_timing.v
 POWER_TILE_COPY     := $(POWER)/netlists/rx_timing_tile.v
 POWER_WINDOWS       := $(POWER)/windows.txt
@@ -54,7 +57,7 @@ POWER_WINDOWS       := $(POWER)/windows.txt
 .SECONDARY: $(POWER)/idle.vcd $(POWER)/workload.vcd
 
 export POWER_TOP_SPEF POWER_TILE_SPEF POWER_SDC POWER_LIMIT_PCT POWER_MIN_ANNOTATED POWER_CYCLES
-export POWER_PERIOD_NS POWER_CPU POWER_WINDOWS
+export POWER_PERIOD_NS POWER_CPU POWER_WINDOWS POWER_DESIGN POWER_PACKAGE POWER_BENCH_DIR
 POWER_NETLISTS := POWER_TOP_NETLIST=$(POWER_TOP_COPY) POWER_TILE_NETLIST=$(POWER_TILE_COPY)
 
 # ----------------------------------------------------------------------------
@@ -72,7 +75,7 @@ $(POWER)/cells/files.txt: $(POWER_SCRIPT) tb/power_cells.v
 $(POWER)/gate/Vrx_timing_tb: $(POWER_TOP_COPY) $(POWER_TILE_COPY) $(POWER)/cells/files.txt $(POWER_BENCH)
 	$(POWER_NETLISTS) $(POWER_SCRIPT) verilate $(POWER)/gate $(POWER)/cells
 
-$(POWER)/rtl/Vrx_timing_tb: $(POWER_RTL) tb/rx_timing_bench_model.sv tb/rx_timing_tb.sv
+$(POWER)/rtl/Vrx_timing_tb: $(POWER_RTL) $(POWER_BENCH_DIR)/rx_timing_bench_model.sv $(POWER_BENCH_DIR)/rx_timing_tb.sv
 	$(POWER_SCRIPT) rtl $(POWER)/rtl
 
 $(POWER_WINDOWS): $(POWER)/rtl/Vrx_timing_tb $(POWER_SCRIPT)

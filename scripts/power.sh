@@ -22,6 +22,9 @@ fail() { echo "POWER FAIL $*"; exit 1; }
 passed() { grep -qx "BENCH PASS" "$1" && ! grep -q "BENCH FAIL" "$1"; }
 kit_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 scope=TOP.rx_timing_tb.dut
+design=${POWER_DESIGN:-design.json}
+package=${POWER_PACKAGE:-rtl/rx_timing_pkg.sv}
+bench=${POWER_BENCH_DIR:-tb}
 
 case $step in
 
@@ -104,19 +107,19 @@ verilate)
     run_pinned verilator --cc --exe --build -j 1 --threads 1 --timing --trace-vcd --trace-underscore \
         --top-module rx_timing_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
         -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O1" --Mdir "$dir" -o Vrx_timing_tb \
-        rtl/rx_timing_pkg.sv "$POWER_TILE_NETLIST" "$POWER_TOP_NETLIST" "${libraries[@]}" \
-        tb/rx_timing_bench_model.sv tb/rx_timing_tb.sv tb/power_main.cpp
+        "$package" "$POWER_TILE_NETLIST" "$POWER_TOP_NETLIST" "${libraries[@]}" \
+        "$bench/rx_timing_bench_model.sv" "$bench/rx_timing_tb.sv" "$bench/power_main.cpp"
     echo "power: gate-level testbench built in $(( $(date +%s) - start )) s"
     ;;
 
 rtl)
     dir=${1:?directory}
-    read -r -a rtl_files <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+    read -r -a rtl_files <<< "$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")"
     rm -rf "$dir"
     run_pinned verilator --binary --timing -j 1 --top-module rx_timing_tb -Wno-fatal -Wno-lint -Wno-style \
         -Wno-SPECIFYIGN --Mdir "$dir" -o Vrx_timing_tb "${rtl_files[@]}" \
         "$kit_models/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$kit_models/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-        tb/rx_timing_bench_model.sv tb/rx_timing_tb.sv
+        "$bench/rx_timing_bench_model.sv" "$bench/rx_timing_tb.sv"
     ;;
 
 # ----------------------------------------------------------------------------

@@ -113,8 +113,11 @@ scan-shift-fails: $(SCAN_CELLS)/models.v
 # ----------------------------------------------------------------------------
 # Four-state reset check
 # ----------------------------------------------------------------------------
-FOUR_STATE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-FOUR_STATE_BAD := tests/cases/four_state_bad
+FOUR_STATE_DESIGN ?= design.json
+FOUR_STATE_BENCH  ?= tb/four_state_tb.sv
+FOUR_STATE_RTL    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(FOUR_STATE_DESIGN)'))['files']))")
+FOUR_STATE_BAD    := tests/cases/four_state_bad
+export FOUR_STATE_BENCH
 
 four-state-rtl: $(FOUR_STATE_CELLS)/models.v
 	$(SCAN_RUN) scripts/four_state.sh rtl $(FOUR_STATE_DIR)/rtl $(FOUR_STATE_CELLS) $(FOUR_STATE_RTL)
