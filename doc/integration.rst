@@ -262,7 +262,7 @@ its registered frequency word and STATUS.LIMITED. They sit ahead of the
 register ``u_loop_filter.freq[0]``, so both ends of the chain are unchanged.
 
 Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``. The block holds
-33,474 scan flip-flops in all, and a shift through every chain of the final
+33,474 scan flip-flops in all (33,507 in release 1.1), and a shift through every chain of the final
 netlists of run closing-2 passed with no mismatch. Sign-off of that run
 met setup and hold in the scan shift mode at every corner.
 
@@ -432,11 +432,14 @@ the Liberty files and the reference pins of each session are read.
 11. Open items
 ==============
 
-No item is open. Both levels are SIGNOFF PASS in run closing-2 and again in
-the release runs of release 1.0.1 (``runs/release-1.0.1.rst``), and the
-project's own checks passed on both, flat timing included (92.0 ps of skew
-across the block, 49.3 ps in the worst tile, run closing-2). The weaknesses
-that integration should know are listed in the next table.
+Release 1.0.1 has no open item. Both levels are SIGNOFF PASS in run
+closing-2 and again in the release runs of release 1.0.1
+(``runs/release-1.0.1.rst``), and the project's own checks passed on both,
+flat timing included (92.0 ps of skew across the block, 49.3 ps in the
+worst tile, run closing-2). Release 1.1 is not signed off: its routing is
+not finished and its block has not been through sign-off (run release-1.1,
+``signoff/pending``), so the views delivered are release 1.0.1's. The
+weaknesses that integration should know are listed in the next table.
 
 ============================ ==============================================
 Item                         State
@@ -454,4 +457,10 @@ scan shift timing            the shift files time the ports only with
 one RC corner                the kit has one set of extraction rules, so
                              SS and FF were timed on the same nominal
                              parasitics, with no RC spread (section 10.3)
+release 1.1                  first routing pass leaves 149 router markers;
+                             on it the freq word adder (+0.95 ps in 1.0.1)
+                             misses setup by 33.6 ps and the frequency
+                             integrator's input by 14.2 ps at SS, since
+                             nets next to the new cells were routed again
+                             (run release-1.1)
 ============================ ==============================================

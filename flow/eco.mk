@@ -82,7 +82,7 @@ $(ECO)/limit_logic.tcl: $(ECO)/stamps/logic.sha
 eco-synth: $(ECO)/1_synth.v $(ECO)/limit_logic.tcl
 
 # ----------------------------------------------------------------------------
-# 3 Stitch and place, 4 routing, 5 final database and GDS
+# 3 Stitch and place, 4 routing and its second pass, 5 final database and GDS
 # ----------------------------------------------------------------------------
 ECO_STAGE := $(TOP_STAGE)
 
@@ -94,19 +94,52 @@ $(ECO)/1_stitch.odb: $(ECO)/stamps/stitch.sha
 	    $(TOP_LOGGED) $(ECO)/logs/1_stitch.log $(TOP_OPENROAD) flow/eco/stitch.tcl
 	@grep '^ECO:' $(ECO)/logs/1_stitch.log
 
+# Each routing pass prepares its DEF files from the database (route.py,
+# mend.py), routes them in a session of its own (route_scratch.tcl), and
+# splices the routed nets back into the design (splice.py, def_to_odb.tcl).
+ECO_ROUTE_SCRIPTS := flow/eco/route_scratch.tcl flow/eco/splice.py flow/eco/def_to_odb.tcl
+ECO_PYTHON_OPENROAD := $(TOP_RUN) openroad -python -no_init -no_splash -threads 8 -exit
+ECO_TCL_OPENROAD    := $(TOP_RUN) openroad -no_init -no_splash -threads 8 -exit
+
+# $(1) pass stem, $(2) input database, $(3) preparing script, $(4) iterations
+define eco_route_pass
+	@$(call ECO_LEVEL,$(2),$(1).odb) $(TOP_LOGGED) $(1)_prepare.log $(ECO_PYTHON_OPENROAD) $(3)
+	@ECO_SCRATCH=$(1) ECO_ROUTE_ITERATIONS=$(4) $(TOP_LOGGED) $(1)_scratch.log $(ECO_TCL_OPENROAD) flow/eco/route_scratch.tcl
+	@$(TOP_LOGGED) $(1)_splice.log $(PYTHON) flow/eco/splice.py $(1)_base.def $(1)_routed.def $(1).routed $(1)_spliced.def
+	@ECO_SPLICED_DEF=$(1)_spliced.def STAGE_OUT=$(1).odb $(TOP_LOGGED) $(1)_odb.log $(ECO_TCL_OPENROAD) flow/eco/def_to_odb.tcl
+	@grep -h '^ECO:' $(1)_prepare.log $(1)_splice.log
+	@grep 'Number of violations' $(1)_scratch.log | tail -1
+endef
+
 $(ECO)/stamps/route.sha: $(ECO)/1_stitch.odb top-force
-	@$(TOP_STAMP) $@ $(ECO)/1_stitch.odb $(ECO)/1_stitch.nets $(ECO)/1_stitch.cells flow/eco/route.py $(ECO_STAGE)
+	@$(TOP_STAMP) $@ $(ECO)/1_stitch.odb $(ECO)/1_stitch.nets $(ECO)/1_stitch.cells flow/eco/route.py \
+	    $(ECO_ROUTE_SCRIPTS) $(ECO_STAGE)
 
+# The first pass stops after its seventh iteration, by when its markers had
+# fallen from about 3,700 to about 150 and later iterations gained little.
 $(ECO)/3_route.odb: $(ECO)/stamps/route.sha
-	@$(call ECO_LEVEL,$(ECO)/1_stitch.odb,$@) $(TOP_LOGGED) $(ECO)/logs/3_route.log \
-	    $(TOP_RUN) openroad -python -no_init -no_splash -threads 8 -exit flow/eco/route.py
-	@grep '^ECO:' $(ECO)/logs/3_route.log
+	$(call eco_route_pass,$(ECO)/3_route,$(ECO)/1_stitch.odb,flow/eco/route.py,6)
 
-$(ECO)/stamps/final.sha: $(ECO)/3_route.odb top-force
-	@$(TOP_STAMP) $@ $(ECO)/3_route.odb flow/eco/finish.tcl flow/common/extract.tcl $(ECO_STAGE)
+$(ECO)/stamps/mend.sha: $(ECO)/3_route.odb top-force
+	@$(TOP_STAMP) $@ $(ECO)/3_route.odb $(ECO)/3_route_drc.rpt flow/eco/mend.py $(ECO_ROUTE_SCRIPTS) $(ECO_STAGE)
+
+# A first pass without markers is the routed block itself.
+$(ECO)/4_mend.odb: $(ECO)/stamps/mend.sha
+	@if grep -q 'violation type' $(ECO)/3_route_drc.rpt; then \
+	    $(MAKE) --no-print-directory ECO_MEND_RUN=1 $(ECO)/4_mend_pass.odb && mv $(ECO)/4_mend_pass.odb $@; \
+	else \
+	    cp $(ECO)/3_route.odb $@; cp $(ECO)/3_route_drc.rpt $(ECO)/4_mend_drc.rpt; \
+	fi
+
+$(ECO)/4_mend_pass.odb:
+	$(call eco_route_pass,$(ECO)/4_mend,$(ECO)/3_route.odb,flow/eco/mend.py,20)
+	@mv $(ECO)/4_mend.odb $@
+
+$(ECO)/stamps/final.sha: $(ECO)/4_mend.odb top-force
+	@$(TOP_STAMP) $@ $(ECO)/4_mend.odb flow/eco/finish.tcl flow/common/extract.tcl $(ECO_STAGE)
 
 $(ECO)/final.odb: $(ECO)/stamps/final.sha
-	@$(call ECO_LEVEL,$(ECO)/3_route.odb,$@) $(TOP_LOGGED) $(ECO)/logs/8_final.log $(TOP_OPENROAD) flow/eco/finish.tcl
+	@$(call ECO_LEVEL,$(ECO)/4_mend.odb,$@) $(TOP_LOGGED) $(ECO)/logs/8_final.log $(TOP_OPENROAD) flow/eco/finish.tcl
 
 $(ECO)/stamps/gds.sha: $(ECO)/final.odb top-force
 	@$(TOP_STAMP) $@ $(ECO)/final.def build/tile/final.gds $(TOP_TILE_LEF) flow/top/gds.py
@@ -124,7 +157,7 @@ $(ECO)/5_scan_chains.txt: $(ECO)/1_stitch.odb $(TOP)/5_scan_chains.txt
 	@grep '^chain 8' $@
 
 eco-stitch: $(ECO)/1_stitch.odb
-eco-route: $(ECO)/3_route.odb
+eco-route: $(ECO)/4_mend.odb
 eco-final: $(ECO)/final.odb
 eco-gds: $(ECO)/final.gds $(ECO)/5_scan_chains.txt
 eco: eco-synth eco-gds

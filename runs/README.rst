@@ -61,4 +61,6 @@ release-     make,       +0.95     0         +2.8      0          0      strip, 
 1.0.1        release                                                                  many swaps and same figures as closing-2;
                                                                                       block GDS once a cell, DRC and LVS pass;
                                                                                       --release PASS at both levels with faults
+release-1.1  ECO, first  -33.6     not read  +4.4      0          149    strip, 670   stitched without moving a start cell;
+             route                                                router ECO cells    routing and setup open, not signed off
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================

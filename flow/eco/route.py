@@ -1,17 +1,20 @@
 # ============================================================================
-# route.py : routing of the ECO's nets alone, every other wire held
+# route.py : first routing pass of the ECO, prepared as DEF
 # ============================================================================
 """Run with openroad -python. The detailed router starts over on every
-regular net, so each net that the ECO did not touch is held as a special
-net, with a special copy of its wires as an obstacle, while the ECO's nets
-are routed. Afterwards the copies are removed and the nets made regular
-again, so their own wires are the ones of release 1.0.1."""
+regular net, so each net that is not to be routed is held as a special net,
+with a special copy of its wires as an obstacle. Two DEF files are written:
+the design as it will be (every held net regular, with its own wires) and
+the one that route_scratch.tcl routes."""
 
 import os
 import sys
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from held_nets import hold, wire_shapes  # noqa: E402
 
 tech = Tech()
 design = Design(tech)
@@ -69,26 +72,6 @@ def over_new_cell(x1, y1, x2, y2):
                 if x1 < area[2] and x2 > area[0] and y1 < area[3] and y2 > area[1]:
                     return True
     return False
-
-
-def wire_shapes(net):
-    found = []
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(item):
-            shape = item.shape
-            if shape.isVia():
-                via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
-                x, y = shape.getViaXY()
-                found.append(("via", via, x, y, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(),
-                              via.getBottomLayer().getName()))
-            else:
-                found.append(("rect", shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(),
-                              shape.getTechLayer().getName()))
-    return found
 
 
 # The supply straps on M7 come down to every rail through a stack of vias,
@@ -151,51 +134,22 @@ if os.environ.get("ECO_COUNT_ONLY"):
 # ----------------------------------------------------------------------------
 # Every other routed net held
 # ----------------------------------------------------------------------------
+# The design as it will be, every held net with its own wires
+design.evalTclString(f"write_def {stem}_base.def")
+
 # Nets without wires are held too, and every held net drops the guides of
 # release 1.0.1's global routing, which the router would otherwise read.
-held = []
-shapes = 0
-for net in block.getNets():
-    if net.getName() in touched or net.isSpecial():
-        continue
-    if net.getSigType() in ("POWER", "GROUND"):
-        continue
-    net.clearGuides()
-    if net.getWire() is None:
-        net.setSpecial()
-        held.append((net, None))
-        continue
-    swire = odb.dbSWire_create(net, "ROUTED")
-    for entry in net_shapes[net.getName()]:
-        if entry[0] == "via":
-            odb.dbSBox_create(swire, entry[1], entry[2], entry[3], "NONE")
-        else:
-            odb.dbSBox_create(swire, entry[1], entry[2], entry[3], entry[4], entry[5], "NONE")
-        shapes += 1
-    net.setSpecial()
-    held.append((net, swire))
-print(f"ECO: {len(held)} nets held with {shapes} shapes, {len(touched)} nets to route")
+held = hold(block, touched, net_shapes)
+print(f"ECO: {len(held)} nets held, {len(touched)} nets to route")
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-design.evalTclString(f"global_route -congestion_iterations 100 -congestion_report_file {stem}_congestion.rpt -verbose")
-iterations = os.environ.get("ECO_ROUTE_ITERATIONS")
-end_iteration = f" -droute_end_iter {iterations}" if iterations else ""
-design.evalTclString(f"detailed_route -output_drc {stem}_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1{end_iteration}")
-
-# ----------------------------------------------------------------------------
-# Held nets back to their own wires
-# ----------------------------------------------------------------------------
-for net, swire in held:
-    if swire is not None:
-        odb.dbSWire_destroy(swire)
-    net.clearSpecial()
-unrouted = [name for name in sorted(touched)
-            if block.findNet(name).getWire() is None and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
-if unrouted:
-    sys.exit(f"route.py: {len(unrouted)} ECO nets without wires, first {unrouted[:5]}")
-
-design.evalTclString(f"check_antennas -report_file {stem}_antenna.rpt")
-design.evalTclString(f"write_db {stage_out}")
-print(f"ECO: {len(touched)} nets routed, {len(held)} held nets restored")
+# The router runs on this in a session of its own, read from DEF: run in
+# the session that made the special copies, it crashed on finishing.
+design.evalTclString(f"write_def {stem}_scratch.def")
+with open(stem + ".routed", "w") as listing:
+    listing.write("\n".join(sorted(touched)) + "\n")
+with open(stem + ".held", "w") as listing:
+    listing.write("\n".join(net.getName() for net in held) + "\n")
+print(f"ECO: {len(held)} nets held in {stem}_scratch.def")

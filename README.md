@@ -23,7 +23,8 @@ at both levels (`runs/release-1.0.1.rst`). The RTL was frozen at commit
 c8abc20 and changed once since, with its reason (specification section
 11). Slack is thin at both levels (setup +1.47 ps in the tile and +0.95 ps
 at the top), and the other weaknesses are listed in the integration notes
-(section 11).
+(section 11). Release 1.1, the frequency limit as an ECO on this block, is
+in progress and not signed off (section Release 1.1 below).
 
 ## Targets and results
 
@@ -54,6 +55,33 @@ in `runs/`, and sign-off figures are the `signoff` command's own.
 | Line and branch coverage | 90% | 100%, 100% at both levels | release-1.0.1 |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control | tile 27 and 18, block 30 and 18; the rest reach no port (design review, section 2) | release-1.0.1 |
 | Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan checks and sign-off | closing-2 |
+
+## Release 1.1
+
+Release 1.1 adds a frequency-word limit with conditional-integration
+anti-windup (register FREQ_LIMIT at 0x09, STATUS.LIMITED, specification
+section 4.4), as a functional ECO on release 1.0.1's routed block: the tiles
+are untouched, and the strip's new logic is stitched into the routed
+database by `flow/eco.mk` without moving any cell of release 1.0.1. The
+frequency word is now registered once more after the limit, so `freq_word`
+follows the loop one cycle later than in release 1.0.1 (interface section
+2.2).
+
+**Release 1.1 is not signed off.** Its function is written and passes the
+bench: the change was reviewed before its RTL (design review, section 3), and with
+the ECO's sign-off configuration the bench (12 runs), coverage (100% of
+lines and branches) and mutants (30 of 30, 18 of 20) pass on the patched
+RTL. The bench measures 9,027 cycles of recovery with the anti-windup and
+10,080 without it. The ECO places its 670 cells without moving any cell of
+release 1.0.1, but its routing is not finished: the first routing pass
+leaves 149 router markers, and on that pass the unchanged freq word adder
+misses setup by 33.6 ps and the frequency integrator's input by 14.2 ps at
+SS, because nets next to the new cells were routed again. No final ECO
+database exists yet, so the ECO's sign-off, own checks and hand-off views
+have not run, and the open items stand in `signoff/pending`. Run
+release-1.1 (`runs/release-1.1.rst`) records what was run. Release 1.0.1
+below remains the signed-off design, and its hand-off views are the ones
+delivered.
 
 ## Release 1.0.1
 
@@ -112,6 +140,13 @@ several hours and runs outside CI. `make tile-gds`, `make top-gds` and the
 targets listed in `flow/tile.mk` and `flow/top.mk` run single stages; each
 stage reruns when the content of its inputs changes.
 
+`make eco` applies the patches in `eco/` to a copy of the sources in
+`build/eco/src`, synthesizes the patched RTL and the ECO logic, stitches the
+logic into release 1.0.1's routed block and routes it (`flow/eco.mk`), and
+`make eco-own-checks` runs the project's own checks on the ECO block. `make
+signoff` runs both after the two levels, with `signoff run
+signoff/rx_timing_eco.toml` between them.
+
 `make handoff` writes the views that chip integration reads into
 `build/handoff/` from both levels' sign-off runs: the tile's abstract,
 Liberty at slow, typical and fast, GDS, netlist, one SPEF of the kit's
@@ -142,5 +177,6 @@ Verilator, Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS from
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and the OpenROAD stages of both levels |
 | `scripts/` | the project's own checks: floorplan, cells, flat timing and skew, power, scan shift, four-state |
+| `eco/` | patches of release 1.1 (RTL, models, bench) |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table, records, layout pictures, `signoff.csv` (written by `signoff --record`) |
