@@ -88,6 +88,9 @@ under the straps held                                                        rou
                                                                              session of its own
 as above, routed from DEF  3,656     3,703, 1,774, 1,724, 566, 263, 186,    first pass of flow/eco.mk (seven
 in a session of its own               149                                    iterations); spliced back whole
+trial: also hold the 2,557  2,640     3,141, 1,552, 1,289, 596, 400, 282,    not kept: freq D still -35.3 ps,
+nets of the freq and fint             210                                    fint D -5.9 ps at SS
+adders
 =========================== ========= ====================================== =================================
 
 
@@ -116,13 +119,19 @@ LIMITED (new)               n/a            +284.7         n/a           +29.7
 =========================== ============== ============== ============= =============
 
 Setup misses twice. The freq register's D path is the block's worst in
-release 1.0.1 (+0.95 ps) and its logic is not changed, but the nets of its
-adder lie next to the new cells and were routed again as neighbours, which
-cost it 34.6 ps. The fint D path takes the hold multiplexer and lost
-89.2 ps, part of it in the rerouted adder. Hold is met at FF in every
-group. The fix that follows from this is to
-hold every net of the freq and fint adders as it is, and to repair the ECO's
-own cells by swapping their threshold flavour, before a second pass.
+release 1.0.1 (+0.95 ps) and its logic is not changed, yet it lost 34.6 ps.
+The fint D path takes the hold multiplexer and lost 89.2 ps. Hold is met at
+FF in every group. A trial that also held every net of the freq and fint
+adders as release 1.0.1 routed them (last row of section 3) left the freq
+path at -35.3 ps and brought fint D to -5.9 ps, so the freq path's loss
+does not come from its rerouted adder. Its inputs do change: the hold
+multiplexer reads every fint register's output, and the hold reads acc's
+sign, so those nets gained a load and were routed again. The next step is
+therefore to take the hold from the fint registers' existing load enable
+(the delayed update flag) instead of a multiplexer fed back from their
+outputs, so that no register output that the freq adder reads is tapped,
+and then to repair the ECO's own cells by swapping their threshold flavour
+before the second routing pass.
 
 5. Sign-off
 ===========
