@@ -87,12 +87,29 @@ eco-synth: $(ECO)/1_synth.v $(ECO)/limit_logic.tcl
 ECO_STAGE := $(TOP_STAGE)
 
 $(ECO)/stamps/stitch.sha: $(ECO_START) $(ECO)/limit_logic.tcl $(ECO)/rtl_registers.txt top-force
-	@$(TOP_STAMP) $@ $(ECO_START) $(ECO)/limit_logic.tcl $(ECO)/rtl_registers.txt flow/eco/stitch.tcl $(ECO_STAGE)
+	@$(TOP_STAMP) $@ $(ECO_START) $(TOP)/final.spef $(ECO)/limit_logic.tcl $(ECO)/rtl_registers.txt flow/eco/stitch.tcl \
+	    $(ECO_STAGE)
 
 $(ECO)/1_stitch.odb: $(ECO)/stamps/stitch.sha
-	@ECO_CELLS=$(ECO)/limit_logic.tcl ECO_REGISTERS=$(ECO)/rtl_registers.txt $(call ECO_LEVEL,$(ECO_START),$@) \
+	@ECO_CELLS=$(ECO)/limit_logic.tcl ECO_REGISTERS=$(ECO)/rtl_registers.txt ECO_START_SPEF=$(TOP)/final.spef \
+	    $(call ECO_LEVEL,$(ECO_START),$@) \
 	    $(TOP_LOGGED) $(ECO)/logs/1_stitch.log $(TOP_OPENROAD) flow/eco/stitch.tcl
 	@grep '^ECO:' $(ECO)/logs/1_stitch.log
+
+# Nets on release 1.0.1's tightest paths: within 25 ps of setup at the slow
+# corner or 10 ps of hold at the fast corner. The routing passes keep their
+# wires unless the ECO changes the net.
+ECO_SETUP_MARGIN := 25
+ECO_HOLD_MARGIN  := 10
+
+$(ECO)/stamps/critical.sha: $(ECO_START) top-force
+	@$(TOP_STAMP) $@ $(ECO_START) $(TOP)/final.spef flow/eco/critical_nets.tcl flow/common/extract.tcl $(ECO_STAGE) \
+	    -- "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)"
+
+$(ECO)/critical.nets: $(ECO)/stamps/critical.sha
+	@ECO_START_SPEF=$(TOP)/final.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    $(call ECO_LEVEL,$(ECO_START),$@) $(TOP_LOGGED) $(ECO)/logs/2_critical.log $(TOP_OPENROAD) flow/eco/critical_nets.tcl
+	@grep '^ECO:' $(ECO)/logs/2_critical.log
 
 # Each routing pass prepares its DEF files from the database (route.py,
 # mend.py), routes them in a session of its own (route_scratch.tcl), and
@@ -103,16 +120,30 @@ ECO_TCL_OPENROAD    := $(TOP_RUN) openroad -no_init -no_splash -threads 8 -exit
 
 # $(1) pass stem, $(2) input database, $(3) preparing script, $(4) iterations
 define eco_route_pass
-	@$(call ECO_LEVEL,$(2),$(1).odb) $(TOP_LOGGED) $(1)_prepare.log $(ECO_PYTHON_OPENROAD) $(3)
+	@ECO_KEEP_NETS=$(ECO)/critical.nets $(call ECO_LEVEL,$(2),$(1).odb) $(TOP_LOGGED) $(1)_prepare.log $(ECO_PYTHON_OPENROAD) $(3)
 	@ECO_SCRATCH=$(1) ECO_ROUTE_ITERATIONS=$(4) $(TOP_LOGGED) $(1)_scratch.log $(ECO_TCL_OPENROAD) flow/eco/route_scratch.tcl
 	@$(TOP_LOGGED) $(1)_splice.log $(PYTHON) flow/eco/splice.py $(1)_base.def $(1)_routed.def $(1).routed $(1)_spliced.def
 	@ECO_SPLICED_DEF=$(1)_spliced.def STAGE_OUT=$(1).odb $(TOP_LOGGED) $(1)_odb.log $(ECO_TCL_OPENROAD) flow/eco/def_to_odb.tcl
-	@grep -h '^ECO:' $(1)_prepare.log $(1)_splice.log
+	@ECO_CHECK_REPORT=$(1)_check.rpt STAGE_IN=$(1).odb $(TOP_LOGGED) $(1)_check.log $(ECO_TCL_OPENROAD) flow/eco/check_pass.tcl
+	@$(PYTHON) flow/eco/new_markers.py $(ECO)/start_check.rpt $(1)_check.rpt $(1)_new.rpt > $(1)_new.log
+	@grep -h '^ECO:' $(1)_prepare.log $(1)_splice.log $(1)_check.log $(1)_new.log
 	@grep 'Number of violations' $(1)_scratch.log | tail -1
 endef
 
-$(ECO)/stamps/route.sha: $(ECO)/1_stitch.odb top-force
-	@$(TOP_STAMP) $@ $(ECO)/1_stitch.odb $(ECO)/1_stitch.nets $(ECO)/1_stitch.cells flow/eco/route.py \
+# The router's checker over release 1.0.1's strip, whose own markers a pass
+# is not asked to mend (new_markers.py)
+$(ECO)/stamps/start_check.sha: $(ECO_START) top-force
+	@$(TOP_STAMP) $@ $(ECO_START) flow/eco/check_pass.tcl flow/top/settings.tcl
+
+$(ECO)/start_check.rpt: $(ECO)/stamps/start_check.sha
+	@ECO_CHECK_REPORT=$@ STAGE_IN=$(ECO_START) LEVEL=top $(TOP_LOGGED) $(ECO)/logs/2_start_check.log \
+	    $(ECO_TCL_OPENROAD) flow/eco/check_pass.tcl
+	@grep '^ECO:' $(ECO)/logs/2_start_check.log
+
+$(ECO)/stamps/route.sha: $(ECO)/1_stitch.odb $(ECO)/critical.nets $(ECO)/start_check.rpt top-force
+	@$(TOP_STAMP) $@ $(ECO)/1_stitch.odb $(ECO)/1_stitch.nets $(ECO)/1_stitch.cells $(ECO)/1_stitch.rewired \
+	    $(ECO)/critical.nets $(ECO)/start_check.rpt flow/eco/route.py flow/eco/held_nets.py \
+	    flow/eco/check_pass.tcl flow/eco/new_markers.py \
 	    $(ECO_ROUTE_SCRIPTS) $(ECO_STAGE)
 
 # The first pass stops after its seventh iteration, by when its markers had
@@ -121,25 +152,53 @@ $(ECO)/3_route.odb: $(ECO)/stamps/route.sha
 	$(call eco_route_pass,$(ECO)/3_route,$(ECO)/1_stitch.odb,flow/eco/route.py,6)
 
 $(ECO)/stamps/mend.sha: $(ECO)/3_route.odb top-force
-	@$(TOP_STAMP) $@ $(ECO)/3_route.odb $(ECO)/3_route_drc.rpt flow/eco/mend.py $(ECO_ROUTE_SCRIPTS) $(ECO_STAGE)
+	@$(TOP_STAMP) $@ $(ECO)/3_route.odb $(ECO)/3_route_new.rpt $(ECO)/critical.nets flow/eco/mend.py flow/eco/held_nets.py \
+	    $(ECO_ROUTE_SCRIPTS) $(ECO_STAGE)
 
-# A first pass without markers is the routed block itself.
+# Each pass is checked whole over the strip by the router's checker
+# (check_pass.tcl), since the router does not judge every rule against held
+# wires. Later passes route again around the new markers of the pass
+# before, up to three passes; a pass without them ends the stage. 4_mend.routed
+# lists every net that any pass routed.
 $(ECO)/4_mend.odb: $(ECO)/stamps/mend.sha
-	@if grep -q 'violation type' $(ECO)/3_route_drc.rpt; then \
-	    $(MAKE) --no-print-directory ECO_MEND_RUN=1 $(ECO)/4_mend_pass.odb && mv $(ECO)/4_mend_pass.odb $@; \
-	else \
-	    cp $(ECO)/3_route.odb $@; cp $(ECO)/3_route_drc.rpt $(ECO)/4_mend_drc.rpt; \
-	fi
+	@rm -f $(ECO)/4_mend_*.odb $(ECO)/4_mend_*.routed
+	@last=$(ECO)/3_route; \
+	for pass in 1 2 3; do \
+	    grep -q 'violation type' $${last}_new.rpt || break; \
+	    $(MAKE) --no-print-directory ECO_MEND_IN=$$last ECO_MEND_STEM=$(ECO)/4_mend_$$pass eco-mend-pass || exit 1; \
+	    last=$(ECO)/4_mend_$$pass; \
+	done; \
+	cp $$last.odb $@; cp $${last}_new.rpt $(ECO)/4_mend_new.rpt; \
+	cat $(ECO)/3_route.routed $(ECO)/4_mend_*.routed 2>/dev/null | sort -u > $(ECO)/4_mend.routed; \
+	echo "ECO: $$(grep -c 'violation type' $(ECO)/4_mend_new.rpt || true) new markers of the check after the last pass, $$(wc -l < $(ECO)/4_mend.routed) nets routed in all"
 
-$(ECO)/4_mend_pass.odb:
-	$(call eco_route_pass,$(ECO)/4_mend,$(ECO)/3_route.odb,flow/eco/mend.py,20)
-	@mv $(ECO)/4_mend.odb $@
+.PHONY: eco-mend-pass
+eco-mend-pass:
+	$(call eco_route_pass,$(ECO_MEND_STEM),$(ECO_MEND_IN).odb,flow/eco/mend.py,20)
 
-$(ECO)/stamps/final.sha: $(ECO)/4_mend.odb top-force
-	@$(TOP_STAMP) $@ $(ECO)/4_mend.odb flow/eco/finish.tcl flow/common/extract.tcl $(ECO_STAGE)
+# Paths through the nets that the ECO routed, within 5 ps of setup at SS in
+# the functional mode's constraints, take SLVT twins of their LVT cells
+# (swap.tcl): no cell moves, no wire changes.
+ECO_SWAP_MARGIN := 5
+
+$(ECO)/stamps/swap.sha: $(ECO)/4_mend.odb top-force
+	@$(TOP_STAMP) $@ $(ECO)/4_mend.odb $(ECO)/4_mend.routed flow/eco/swap.tcl flow/eco/apply_swaps.tcl \
+	    flow/common/extract.tcl constraints/rx_timing_func.sdc $(ECO_STAGE) -- "$(ECO_SWAP_MARGIN)"
+
+# The swaps are chosen on an extracted copy and applied to the routed
+# database, since extraction drops the router's patches.
+$(ECO)/5_swap.odb: $(ECO)/stamps/swap.sha
+	@ECO_NETS=$(ECO)/4_mend.routed ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) TOP_FLOW_SDC=constraints/rx_timing_func.sdc \
+	    $(call ECO_LEVEL,$(ECO)/4_mend.odb,$@) $(TOP_LOGGED) $(ECO)/logs/5_swap.log $(TOP_OPENROAD) flow/eco/swap.tcl
+	@ECO_SWAPS=$(ECO)/5_swap.swaps $(call ECO_LEVEL,$(ECO)/4_mend.odb,$@) \
+	    $(TOP_LOGGED) $(ECO)/logs/5_apply.log $(TOP_OPENROAD) flow/eco/apply_swaps.tcl
+	@grep -h '^ECO:' $(ECO)/logs/5_swap.log $(ECO)/logs/5_apply.log
+
+$(ECO)/stamps/final.sha: $(ECO)/5_swap.odb top-force
+	@$(TOP_STAMP) $@ $(ECO)/5_swap.odb flow/eco/finish.tcl flow/common/extract.tcl $(ECO_STAGE)
 
 $(ECO)/final.odb: $(ECO)/stamps/final.sha
-	@$(call ECO_LEVEL,$(ECO)/4_mend.odb,$@) $(TOP_LOGGED) $(ECO)/logs/8_final.log $(TOP_OPENROAD) flow/eco/finish.tcl
+	@$(call ECO_LEVEL,$(ECO)/5_swap.odb,$@) $(TOP_LOGGED) $(ECO)/logs/8_final.log $(TOP_OPENROAD) flow/eco/finish.tcl
 
 $(ECO)/stamps/gds.sha: $(ECO)/final.odb top-force
 	@$(TOP_STAMP) $@ $(ECO)/final.def build/tile/final.gds $(TOP_TILE_LEF) flow/top/gds.py

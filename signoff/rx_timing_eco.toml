@@ -122,19 +122,20 @@ reason = "at 1.0 GHz against 250 MHz the synchronized acknowledge is low from th
 # -----------------------------------------------------------------------------
 # The ECO adds cells around release 1.0.1's routed block and moves none of
 # them. Fill and decap cells next to a new cell were removed to make room,
-# and new fill took the gaps that were left.
+# and new fill took the gaps that were left; sign-off's frozen check counted
+# none of them as a change on the stitched database.
 [frozen]
 start  = "build/top/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", "_06344_", "_06384_", "_06386_", "_06387_", "_06388_", "_06389_", "_06390_", "_06394_", "_06395_"]
-reason = "fill and decap cells under the ECO's new cells were removed to make room for them, and the nine inverters that drove freq_word's port buffers from the freq register lost every load to the registered word and were removed"
+except = ["_06344_", "_06384_", "_06386_", "_06387_", "_06388_", "_06389_", "_06390_", "_06394_", "_06395_", "fanout5185"]
+reason = "the nine inverters that drove freq_word's port buffers from the freq register lost every load to the registered word, and the buffer fanout5185, which carried the update flag only to fint registers' logic, lost every load to the ECO's enable, and all ten were removed"
 
 # -----------------------------------------------------------------------------
 # Targets of the ECO
 # -----------------------------------------------------------------------------
-# The ECO logic's synthesis gives 670 cells with 33 flip-flops, and its
-# routing takes the nets that it touches and the neighbours over its cells
-# (specification, section 12).
+# The ECO logic's synthesis gives 482 cells with 33 flip-flops, the stitch
+# adds 69 buffers, and its routing takes the nets that it touches and the
+# neighbours over its cells (specification, section 12).
 [[goal]]
 figure = "cells_added"
 max    = 1500

@@ -18,7 +18,19 @@ foreach vt $vt_flavours {
     }
 }
 filler_placement -prefix ECO_FILLER_ $filler_cells
+
+# The database was read back from DEF, which carries no global connection
+# rules, so the top's rules are given again before the new fill is tied.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+set untied 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr untied }
+    }
+}
+if {$untied} { utl::error FLW 317 "ECO: $untied supply pins on no net after global_connect" }
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

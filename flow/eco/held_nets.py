@@ -45,3 +45,39 @@ def hold(block, routed, net_shapes):
         net.setSpecial()
         held.append(net)
     return held
+
+
+def strap_columns(block):
+    """The x spans of the supply straps on M7 over the strip. They come down
+    to every rail through a stack of vias, which leaves no vertical M3
+    track under them."""
+    columns = []
+    fence = block.findGroup("strip").getRegion().getBoundaries()[0]
+    for supply in ("VDD", "VSS"):
+        for swire in block.findNet(supply).getSWires():
+            for box in swire.getWires():
+                if box.isVia() or box.getTechLayer().getName() != "M7":
+                    continue
+                if box.xMax() < fence.xMin() or box.xMin() > fence.xMax():
+                    continue
+                columns.append((box.xMin(), box.xMax()))
+    return columns
+
+
+def under_strap(inst, columns):
+    """Whether a cell lies under one of the strap columns."""
+    box = inst.getBBox()
+    return any(box.xMin() < right and box.xMax() > left for left, right in columns)
+
+
+def block_strap_columns(block, columns, margin=40):
+    """Puts an M3 routing blockage under each supply strap column of the
+    strip, for the routing session only. The straps on M7 come down to every
+    rail through a stack of vias with a pad on M3, so a vertical M3 wire
+    there shorts with the supply; the nets that reach a cell under a strap
+    leave it on M2, as release 1.0.1 routed them."""
+    layer = block.getDataBase().getTech().findLayer("M3")
+    fence = block.findGroup("strip").getRegion().getBoundaries()[0]
+    for left, right in columns:
+        odb.dbObstruction_create(block, layer, left - margin, fence.yMin(), right + margin, fence.yMax())
+    return len(columns)

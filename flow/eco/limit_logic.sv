@@ -5,8 +5,10 @@
 // Every input is the net that an existing cell of the routed strip drives.
 // The strip's scan flip-flops have an inverting output only, so register
 // values arrive inverted (suffix _n). The old next-state nets of the
-// flip-flops that the change touches come in as *_next and leave as
-// *_next_eco.
+// response flip-flops come in as *_next and leave as *_next_eco. The fint
+// registers keep their next-state logic: the ECO logic drives the load
+// enable that their logic reads (fint_enable, and its complement
+// fint_enable_n), which is the delayed update flag with the hold taken out.
 module rx_timing_limit_logic (
   input  logic        clk,
   input  logic        scan_enable,
@@ -24,15 +26,15 @@ module rx_timing_limit_logic (
   // loop state
   input  logic [15:0] freq_n,
   input  logic        acc_sign_n,
-  input  logic [39:0] fint_n,
-  input  logic [39:0] fint_next,
+  input  logic        update_delayed_n,
 
   // response registers
   input  logic [31:0] response_data_next,
   input  logic [3:0]  response_opcode_next,
 
   output logic [15:0] freq_word,
-  output logic [39:0] fint_next_eco,
+  output logic        fint_enable,
+  output logic        fint_enable_n,
   output logic [31:0] response_data_next_eco,
   output logic [3:0]  response_opcode_next_eco
 );
@@ -49,7 +51,6 @@ module rx_timing_limit_logic (
   logic        is_write;
   logic        is_read;
   logic        write_limit;
-  logic        clear_integrators;
   logic        clear_counters;
 
   assign reset             = ~control_reset_n;
@@ -61,7 +62,6 @@ module rx_timing_limit_logic (
   assign is_write          = opcode == 4'h1;
   assign is_read           = opcode == 4'h2;
   assign write_limit       = execute & is_write & address == 8'h09;
-  assign clear_integrators = execute & is_write & address == 8'h01 & data[1];
   assign clear_counters    = execute & is_write & address == 8'h01 & data[2];
 
   // ---------------------------------------------------------------------------
@@ -113,7 +113,10 @@ module rx_timing_limit_logic (
   // A negative acc raises the next freq, a positive one lowers it.
   assign hold = (high & ~acc_sign_n) | (low & acc_sign_n);
 
-  assign fint_next_eco = hold & ~reset & ~clear_integrators ? ~fint_n : fint_next;
+  // The fint registers' logic gives reset and CLEAR_INTEGRATORS priority
+  // over the enable, as the RTL does, so only the update flag is gated.
+  assign fint_enable   = ~update_delayed_n & ~hold;
+  assign fint_enable_n = ~fint_enable;
 
   // ---------------------------------------------------------------------------
   // Responses of FREQ_LIMIT, FREQ and STATUS

@@ -1,10 +1,12 @@
 # ============================================================================
-# mend.py : second routing pass around the markers the first one left
+# mend.py : later routing passes around the markers of the pass before
 # ============================================================================
-"""Run with openroad -python. Every net that a marker of the first pass
+"""Run with openroad -python. Every net that a marker of the pass before
 names, and every other net with wires on M1 to M5 within 2 um of a marker,
-is routed again. Every other net keeps its wires and is held as in
-route.py, and the same DEF files are written for route_scratch.tcl."""
+is routed again, except a net of release 1.0.1's tightest paths or one
+that reaches a cell under a supply strap, unless a marker names it. Every
+other net keeps its wires and is held as in route.py, and the same DEF
+files are written for route_scratch.tcl."""
 
 import os
 import re
@@ -14,7 +16,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from held_nets import hold, wire_shapes  # noqa: E402
+from held_nets import block_strap_columns, hold, strap_columns, under_strap, wire_shapes  # noqa: E402
 
 tech = Tech()
 design = Design(tech)
@@ -27,21 +29,22 @@ stem = os.path.splitext(stage_out)[0]
 dbu = block.getDbUnitsPerMicron()
 
 # ----------------------------------------------------------------------------
-# Markers of the first pass
+# Markers of the pass before: the router checker's over the strip, less
+# release 1.0.1's own (check_pass.tcl, new_markers.py)
 # ----------------------------------------------------------------------------
 MARKER = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)")
 markers = []
 named = set()
-with open(stem_in + "_drc.rpt") as report:
+with open(stem_in + "_new.rpt") as report:
     for entry in report.read().split("violation type: ")[1:]:
         match = MARKER.search(entry)
         if match is None:
             sys.exit(f"mend.py: unread marker in {stem_in}_drc.rpt: {entry[:80]}")
         markers.append(tuple(int(round(float(value) * dbu)) for value in match.groups()[:4]))
         named |= set(re.findall(r"net:(\S+)", entry))
-print(f"ECO: {len(markers)} markers of the first pass")
+print(f"ECO: {len(markers)} new markers of the pass before")
 if not markers:
-    sys.exit(f"mend.py: the first pass left no marker, so {stage_in} is the routed block")
+    sys.exit(f"mend.py: the pass before left no new marker, so {stage_in} is the routed block")
 
 with open(stem_in + ".nets") as listing:
     routed = set(line.strip() for line in listing if line.strip())
@@ -58,8 +61,17 @@ def near_marker(x1, y1, x2, y2):
 
 
 # ----------------------------------------------------------------------------
-# Nets to route: the first pass's nets near a marker and the held ones there
+# Nets to route: the nets near a marker, routed before or held
 # ----------------------------------------------------------------------------
+# Nets on release 1.0.1's tightest paths are routed again only where a
+# marker names them (critical_nets.tcl).
+with open(os.environ["ECO_KEEP_NETS"]) as listing:
+    kept = set(line.strip() for line in listing if line.strip())
+
+# As in route.py, a net that reaches a cell under a supply strap keeps its
+# wires unless a marker names it.
+columns = strap_columns(block)
+
 again = set()
 net_shapes = {}
 for net in block.getNets():
@@ -73,6 +85,8 @@ for net in block.getNets():
     net_shapes[net.getName()] = found
     if net.getName() in named:
         again.add(net.getName())
+        continue
+    if net.getName() in kept or any(under_strap(iterm.getInst(), columns) for iterm in net.getITerms()):
         continue
     for entry in found:
         if entry[-1] not in LOW_LAYERS:
@@ -89,7 +103,7 @@ with open(stem + ".nets", "w") as listing:
     listing.write("\n".join(sorted(again)) + "\n")
 with open(stem + ".neighbours", "w") as listing:
     listing.write("\n".join(sorted((again - routed))) + "\n")
-print(f"ECO: {len(again)} nets routed again, {len(again - routed)} of them held in the first pass")
+print(f"ECO: {len(again)} nets routed again, {len(again - routed)} of them held in the pass before")
 
 # ----------------------------------------------------------------------------
 # Every other net held
@@ -101,7 +115,9 @@ held = hold(block, again, net_shapes)
 print(f"ECO: {len(held)} nets held")
 
 # The router runs on this in a session of its own, read from DEF: run in
-# the session that made the special copies, it crashed on finishing.
+# the session that made the special copies, it crashed on finishing. Only
+# this copy has the blockages under the supply straps.
+print(f"ECO: M3 blocked under {block_strap_columns(block, columns)} supply strap columns for routing")
 design.evalTclString(f"write_def {stem}_scratch.def")
 with open(stem + ".routed", "w") as listing:
     listing.write("\n".join(sorted(again)) + "\n")

@@ -14,7 +14,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from held_nets import hold, wire_shapes  # noqa: E402
+from held_nets import block_strap_columns, hold, strap_columns, under_strap, wire_shapes  # noqa: E402
 
 tech = Tech()
 design = Design(tech)
@@ -41,21 +41,21 @@ with open(stem + ".nets", "w") as listing:
 # ----------------------------------------------------------------------------
 # Neighbours of the new cells
 # ----------------------------------------------------------------------------
-# Wires of other nets on the lower layers over a new cell would leave its
-# pins no access, so those nets are routed again with the ECO's nets.
-MARGIN = int(os.environ.get("ECO_NEIGHBOUR_MARGIN", "2000"))
+# Wires of other nets on the lower layers within 0.5 um of a new cell would
+# leave its pins no access, so those nets are routed again with the ECO's
+# nets. A margin of 2 um routed 630 nets more and left as many markers.
+MARGIN = int(os.environ.get("ECO_NEIGHBOUR_MARGIN", "500"))
 BUCKET = 5000
 LOW_LAYERS = {"M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"}
-# Cells whose pins the ECO's nets reach, new or not, have their
-# surroundings freed the same way, since those nets leave them anew.
+# Cells with a rewired pin have their surroundings freed the same way,
+# since a net leaves them anew there. The other cells on a touched net keep
+# their neighbours' wires: the net's old wires reached their pins, and the
+# track they took is free again once those wires are removed.
 boxes = {}
 reached = set()
-for name in touched:
-    for iterm in block.findNet(name).getITerms():
-        if not iterm.getInst().getMaster().isBlock():
-            reached.add(iterm.getInst().getName())
-with open(os.path.splitext(stage_in)[0] + ".cells") as listing:
-    reached |= set(line.split()[0] for line in listing if line.strip())
+for suffix in (".cells", ".rewired"):
+    with open(os.path.splitext(stage_in)[0] + suffix) as listing:
+        reached |= set(line.split()[0] for line in listing if line.strip())
 for inst_name in sorted(reached):
         inst = block.findInst(inst_name)
         box = inst.getBBox()
@@ -77,22 +77,14 @@ def over_new_cell(x1, y1, x2, y2):
 # The supply straps on M7 come down to every rail through a stack of vias,
 # which leaves no vertical M3 track under them. A net that reaches a cell
 # under a strap keeps the wires that release 1.0.1 found for it there.
-columns = []
-fence = block.findGroup("strip").getRegion().getBoundaries()[0]
-for supply in ("VDD", "VSS"):
-    for swire in block.findNet(supply).getSWires():
-        for box in swire.getWires():
-            if box.isVia() or box.getTechLayer().getName() != "M7":
-                continue
-            if box.xMax() < fence.xMin() or box.xMin() > fence.xMax():
-                continue
-            columns.append((box.xMin(), box.xMax()))
+columns = strap_columns(block)
 
 
-def under_strap(inst):
-    box = inst.getBBox()
-    return any(box.xMin() < right and box.xMax() > left for left, right in columns)
-
+# Nets on release 1.0.1's tightest paths keep their wires unless the ECO
+# changes them (critical_nets.tcl).
+with open(os.environ["ECO_KEEP_NETS"]) as listing:
+    kept = set(line.strip() for line in listing if line.strip())
+print(f"ECO: {len(kept)} nets of the tightest paths keep their wires unless touched")
 
 neighbours = set()
 net_shapes = {}
@@ -103,7 +95,10 @@ for net in block.getNets():
         continue
     found = wire_shapes(net)
     net_shapes[net.getName()] = found
-    if any(under_strap(iterm.getInst()) for iterm in net.getITerms()):
+    if net.getName() in kept or any(under_strap(iterm.getInst(), columns) for iterm in net.getITerms()):
+        continue
+    # A port's net keeps its wires to the pin at the block's edge.
+    if len(net.getBTerms()) > 0:
         continue
     for entry in found:
         if entry[-1] not in LOW_LAYERS:
@@ -146,7 +141,9 @@ print(f"ECO: {len(held)} nets held, {len(touched)} nets to route")
 # Routing
 # ----------------------------------------------------------------------------
 # The router runs on this in a session of its own, read from DEF: run in
-# the session that made the special copies, it crashed on finishing.
+# the session that made the special copies, it crashed on finishing. Only
+# this copy has the blockages under the supply straps.
+print(f"ECO: M3 blocked under {block_strap_columns(block, columns)} supply strap columns for routing")
 design.evalTclString(f"write_def {stem}_scratch.def")
 with open(stem + ".routed", "w") as listing:
     listing.write("\n".join(sorted(touched)) + "\n")

@@ -43,6 +43,11 @@ proc pin_net {inst pin} {
     return $net
 }
 
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # ----------------------------------------------------------------------------
 # Taps on the routed strip
 # ----------------------------------------------------------------------------
@@ -54,13 +59,51 @@ dict set taps scan_enable        $scan_enable_net
 dict set taps control_reset_n    [pin_net [register u_strip.control_reset] QN]
 dict set taps port_reset_stage_n [pin_net [register u_strip.u_port_reset_clk.stage_2] QN]
 dict set taps captured_n         [pin_net [register u_strip.u_registers.captured] QN]
-dict set taps acc_sign_n         [pin_net [register u_strip.u_loop_filter.acc\[23\]] QN]
+
+# acc's sign drives the freq and fint adders through a tree of buffers. The
+# ECO reads it from the net of that tree, of the register's polarity, whose
+# driver has the most setup slack at the slow corner in release 1.0.1, so
+# that the adders' own nets gain no load.
+read_spef -corner slow $::env(ECO_START_SPEF)
+proc iterm_slack {iterm} {
+    # Brackets in names are matched by wildcards, and the pin is the one
+    # that maps back to the same terminal.
+    set pattern [regsub -all {\\?[][]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ?]
+    foreach pin [get_pins -quiet $pattern] {
+        if {[sta::sta_to_db_pin $pin] eq $iterm} { return [get_property $pin slack_max] }
+    }
+    utl::error FLW 316 "ECO: no timing pin for [[$iterm getInst] getName]"
+}
+set sign_net [pin_net [register u_strip.u_loop_filter.acc\[23\]] QN]
+set best_net $sign_net
+set best_slack {}
+set queue [list $sign_net]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set slack [iterm_slack $iterm]
+            if {$best_slack eq {} || $slack > $best_slack} {
+                set best_slack $slack
+                set best_net $net
+            }
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[llength [$master getMTerms]] == 4 && [string match BUF* [$master getName]]} {
+            lappend queue [pin_net [$iterm getInst] Y]
+        }
+    }
+}
+dict set taps acc_sign_n $best_net
+puts "ECO: acc's sign read from [$best_net getName], [format %.1f $best_slack] ps of setup slack in release 1.0.1"
+set update_delayed [register u_strip.u_loop_filter.update_delayed]
+dict set taps update_delayed_n   [pin_net $update_delayed QN]
 foreach {port register_name width} {
     opcode_n  u_strip.u_registers.opcode  4
     address_n u_strip.u_registers.address 8
     data_n    u_strip.u_registers.data    32
     freq_n    u_strip.u_loop_filter.freq  16
-    fint_n    u_strip.u_loop_filter.fint  40
 } {
     for {set bit 0} {$bit < $width} {incr bit} {
         dict set taps $port\[$bit\] [pin_net [register $register_name\[$bit\]] QN]
@@ -69,11 +112,78 @@ foreach {port register_name width} {
 
 # Next-state nets that the ECO logic takes over, and the pins it drives
 set rewired {}
+
+# The fint registers' enable: the delayed update flag reaches their
+# next-state logic through a tree of buffers and inverters that also serves
+# the freq registers. Each gate that the tree feeds is followed forward to
+# the registers it reaches. A gate that reaches only fint registers reads
+# the ECO's enable of the same polarity, one that reaches only others keeps
+# its net, and a gate that reaches both stops the ECO.
+set fint_registers [dict create]
 for {set bit 0} {$bit < 40} {incr bit} {
-    set inst [register u_strip.u_loop_filter.fint\[$bit\]]
-    dict set taps fint_next\[$bit\] [pin_net $inst D]
-    lappend rewired [list fint_next_eco\[$bit\] $inst D]
+    dict set fint_registers [register u_strip.u_loop_filter.fint\[$bit\]] 1
 }
+proc buffer_or_inverter {master} {
+    expr {[llength [$master getMTerms]] == 4 && [regexp {^(BUF|INV)} [$master getName]]}
+}
+proc reached_registers {inst} {
+    set found [dict create]
+    set seen [dict create $inst 1]
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set other [$load getInst]
+                if {[[$other getMaster] isSequential] || [[$other getMaster] isBlock]} {
+                    dict set found $other 1
+                } elseif {![dict exists $seen $other]} {
+                    dict set seen $other 1
+                    lappend queue $other
+                }
+            }
+            if {[llength [$net getBTerms]]} { dict set found port 1 }
+        }
+        if {[dict size $seen] > 5000} {
+            utl::error FLW 313 "ECO: the logic after [$inst getName] reaches over 5000 cells"
+        }
+    }
+    return [dict keys $found]
+}
+set enable_pins 0
+set tree [list [list [pin_net $update_delayed QN] 1]]
+while {[llength $tree]} {
+    set tree [lassign $tree entry]
+    lassign $entry net inverted
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} continue
+        if {[buffer_or_inverter $master]} {
+            set flip [string match INV* [$master getName]]
+            lappend tree [list [pin_net $inst Y] [expr {$inverted ^ $flip}]]
+            continue
+        }
+        set fint 0
+        set other 0
+        foreach register [reached_registers $inst] {
+            if {[dict exists $fint_registers $register]} { incr fint } else { incr other }
+        }
+        if {$fint && $other} {
+            utl::error FLW 314 "ECO: [$inst getName] feeds fint and other registers from the update flag"
+        }
+        if {$fint} {
+            lappend rewired [list [expr {$inverted ? "fint_enable_n" : "fint_enable"}] $inst [[$load getMTerm] getName]]
+            incr enable_pins
+        }
+    }
+}
+puts "ECO: $enable_pins pins of the fint registers' logic read the ECO's enable"
 for {set bit 0} {$bit < 32} {incr bit} {
     set inst [register u_strip.u_registers.response_data\[$bit\]]
     dict set taps response_data_next\[$bit\] [pin_net $inst D]
@@ -129,6 +239,34 @@ close $in
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
 set new_insts {}
 set new_flops {}
+
+# Every tap of a register's output, and acc's sign, feeds the ECO logic
+# through a buffer of its own, placed at the tapped net's driver, so that the existing
+# net gains one small load and a short wire rather than the ECO's gates and
+# their wires.
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+proc new_buffer {name input output} {
+    set inst [odb::dbInst_create $::block $::buffer_master [escaped u_strip.u_limit_logic.$name]]
+    if {$inst eq "NULL"} { utl::error FLW 315 "ECO: cannot create buffer $name" }
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    lappend ::new_insts $inst
+    return $inst
+}
+set tap_buffers 0
+set pinned [dict create]
+foreach port [dict keys $taps] {
+    if {$port in {clk scan_enable} || [string match *_next* $port]} continue
+    set tapped [dict get $taps $port]
+    set buffered [odb::dbNet_create $block [escaped u_strip.u_limit_logic.tap_$port]]
+    set buffer [new_buffer tap_buffer_[string map {[ _ ] {}} $port] $tapped $buffered]
+    foreach iterm [$tapped getITerms] {
+        if {[$iterm isOutputSignal]} { dict set pinned [$buffer getName] [inst_centre [$iterm getInst]] }
+    }
+    dict set taps $port $buffered
+    incr tap_buffers
+}
+puts "ECO: $tap_buffers taps through a buffer"
 foreach cell $eco_cells {
     lassign $cell name master_name pins
     if {[string match DFFHQN* $master_name]} {
@@ -168,7 +306,36 @@ foreach item $rewired {
     $iterm disconnect
     $iterm connect [dict get $eco_nets $port]
 }
+
+# The fint registers' enables reach up to about 50 gates. Their loads are
+# taken in order of position, twelve at most to a buffer, so that the ECO's
+# gate drives a few buffers only.
+foreach port {fint_enable fint_enable_n} {
+    set net [dict get $eco_nets $port]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads [list [lindex [inst_centre [$iterm getInst]] 0] $iterm] }
+    }
+    if {[llength $loads] <= 12} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 11) / 12}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set branch [odb::dbNet_create $block [escaped u_strip.u_limit_logic.${port}_$group]]
+        new_buffer ${port}_buffer_$group $net $branch
+        foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+            set iterm [lindex $load 1]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        dict set eco_nets ${port}_$group $branch
+    }
+    puts "ECO: $port drives [llength $loads] pins through $groups buffers"
+}
 puts "ECO: [llength $new_insts] cells, [llength $new_flops] flip-flops, [dict size $eco_nets] nets added, [llength $rewired] pins rewired"
+set record [open $stem.rewired w]
+foreach name [lsort -unique [lmap item $rewired { [lindex $item 1] getName }]] { puts $record $name }
+close $record
 
 # A cell whose every load moved to the ECO logic is dead and is removed,
 # with its output net. This is the old drive of freq_word from the freq
@@ -201,15 +368,13 @@ puts "ECO: [llength $swept] dead cells removed: $swept"
 # Each new cell starts at the mean of the cells it connects to, repeated so
 # that cells inside the ECO logic settle between their taps; then only the
 # new cells are legalized.
-proc inst_centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 set position [dict create]
 foreach inst $new_insts { dict set position [$inst getName] {} }
+dict for {name xy} $pinned { dict set position $name $xy }
 for {set pass 0} {$pass < 20} {incr pass} {
     foreach inst $new_insts {
+        if {[dict exists $pinned [$inst getName]]} continue
         set xs 0
         set ys 0
         set count 0
@@ -355,31 +520,58 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Clock and scan
 # ----------------------------------------------------------------------------
-# Each new flip-flop joins the nearest leaf buffer of the strip's tree.
-set leaves {}
+# Each new flip-flop joins the nearest leaf buffer of the strip's tree that
+# has taken fewer than two of them. Every leaf drives 20 flip-flops or so,
+# and the first trial's eight new sinks on one leaf made it 13 ps later at
+# SS, which the paths launched there did not have to spare.
+# Each new flip-flop's PIN joins the nearest net of DRIVERS (net to its
+# driver's place) that has taken fewer than two new flip-flops.
+proc spread_pins {pin drivers} {
+    set added [dict create]
+    foreach flop $::new_flops {
+        lassign [inst_centre $flop] x y
+        set best {}
+        set best_distance {}
+        dict for {net xy} $drivers {
+            if {[dict exists $added $net] && [dict get $added $net] >= 2} continue
+            set distance [expr {abs([lindex $xy 0] - $x) + abs([lindex $xy 1] - $y)}]
+            if {$best eq {} || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        dict incr added $best
+        set iterm [$flop findITerm $pin]
+        $iterm disconnect
+        $iterm connect $best
+    }
+    return [dict size $added]
+}
+
+set leaves [dict create]
 foreach net [$block getNets] {
     if {[regexp {^clknet_leaf_\d+_strip_clk$} [$net getName]]} {
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { lappend leaves [list $net [inst_centre [$iterm getInst]]] }
+            if {[$iterm isOutputSignal]} { dict set leaves $net [inst_centre [$iterm getInst]] }
         }
     }
 }
-foreach flop $new_flops {
-    lassign [inst_centre $flop] x y
-    set best {}
-    set best_distance {}
-    foreach leaf $leaves {
-        lassign [lindex $leaf 1] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq {} || $distance < $best_distance} {
-            set best [lindex $leaf 0]
-            set best_distance $distance
-        }
+puts "ECO: [llength $new_flops] flip-flops on [spread_pins CLK $leaves] leaves of the strip's clock tree"
+
+# The scan enable reaches the strip's flip-flops through a tree of buffers
+# too. Each new flip-flop's SE joins the nearest net of that tree that
+# drives flip-flops and has taken fewer than two new ones: all 33 on the
+# reference register's net broke the slew limit at SS by 0.36 ns.
+set enable_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [lsearch $new_flops $inst] >= 0} continue
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [dict exists $enable_nets $net]} continue
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { dict set enable_nets $net [inst_centre [$other getInst]] }
     }
-    set iterm [$flop findITerm CLK]
-    $iterm disconnect
-    $iterm connect $best
 }
+puts "ECO: [llength $new_flops] scan enables on [spread_pins SE $enable_nets] nets of the scan enable's tree"
 
 # The new flip-flops join chain 8 ahead of the reference register, in order
 # of distance, so that the chain keeps its ends.
