@@ -437,8 +437,9 @@ closing-2 and again in the release runs of release 1.0.1
 (``runs/release-1.0.1.rst``), and the project's own checks passed on both,
 flat timing included (92.0 ps of skew across the block, 49.3 ps in the
 worst tile, run closing-2). Release 1.1 is not signed off: its routing is
-not finished and its block has not been through sign-off (run release-1.1,
-``signoff/pending``), so the views delivered are release 1.0.1's. The
+not clean and its block has not been through a whole sign-off run (runs
+release-1.1 and release-1.1-2, ``signoff/pending``), so the views delivered
+are release 1.0.1's. The
 weaknesses that integration should know are listed in the next table.
 
 ============================ ==============================================
@@ -457,10 +458,9 @@ scan shift timing            the shift files time the ports only with
 one RC corner                the kit has one set of extraction rules, so
                              SS and FF were timed on the same nominal
                              parasitics, with no RC spread (section 10.3)
-release 1.1                  first routing pass leaves 149 router markers;
-                             on it the freq word adder (+0.95 ps in 1.0.1)
-                             misses setup by 33.6 ps and the frequency
-                             integrator's input by 14.2 ps at SS, since
-                             nets next to the new cells were routed again
-                             (run release-1.1)
+release 1.1                  on a routed trial sign-off's timing reads
+                             setup +5.95 ps at SS and hold +2.17 ps at FF,
+                             but its routing check still finds 511
+                             markers next to the ECO's wires, so no final
+                             database exists (run release-1.1-2)
 ============================ ==============================================

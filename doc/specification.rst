@@ -661,16 +661,40 @@ patches that make applies to a copy of the sources, and the strip is changed
 by a script on release 1.0.1's routed database. The added logic is written
 against the nets of the existing registers, synthesized alone and stitched
 in, with its 33 flip-flops (FREQ_LIMIT, the registered word and LIMITED) on
-chain 8. The nine inverters that drove the frequency word's port buffers
-from the freq register lose every load and are removed.
+chain 8. The conditional integration gates the fint registers' own load
+enable. The delayed update flag reaches their next-state logic through a
+tree of buffers and inverters that also serves the freq registers; each gate
+fed by that tree that leads only to fint registers reads the ECO's enable
+instead (the flag with the hold taken out, in the same polarity), and a gate
+that led to both would stop the ECO. Each register output that the ECO
+reads feeds it through a buffer of its own, placed at the tapped net's
+driver, and acc's sign is taken from the branch of its buffer tree that had
+the most setup slack in release 1.0.1, so that the frequency word's adders
+gain no load. The nine inverters that drove the frequency
+word's port buffers from the freq register, and the one buffer of the
+flag's tree that served only fint registers' logic, lose every load and are
+removed.
 
 The new cells are placed in the fill near the cells they connect to, two
 sites apart, and never under the M7 supply straps, whose via stacks leave
 no vertical M3 track. No cell of release 1.0.1 moves. The ECO's nets are
-routed together with the nets whose wires on M1 to M5 pass within 2 um of a
-cell that an ECO net reaches, except those that reach a cell under a strap.
-Every other net keeps its wires of release 1.0.1, held as an obstacle while
-the router runs.
+routed together with the nets whose wires on M1 to M5 pass within 0.5 um of
+a new cell or of a cell with a rewired pin, except those that reach a cell
+under a strap, the nets of ports, and the nets on release 1.0.1's tightest
+paths (the ten worst paths to each endpoint within 25 ps of setup at the
+slow corner or 10 ps of hold at the fast corner). Every other net keeps
+its wires of release 1.0.1, held as an obstacle while the router runs, and
+M3 is blocked under the supply straps for the routed nets. After each pass
+the router's checker judges the whole strip, since the router does not
+judge every rule against held wires, and up to three further passes route
+again the nets near each marker that release 1.0.1 does not have. The new
+flip-flops join the nearest leaves of the strip's clock tree and the
+nearest nets of the scan enable's tree, at most two to a net. Last, every
+path that is within
+5 ps of setup at the slow corner in the functional mode and that passes
+through a net the ECO routed, its clock paths included, takes the SLVT twins
+of the LVT cells on its data path; a twin has the same footprint and pins,
+so no cell moves and no wire changes.
 
 The ECO's own targets are listed in the next table. They stand as goals in
 its sign-off configuration, next to the block's limits, which it keeps.
@@ -681,8 +705,8 @@ Target                                Bound              Reason
 cells of release 1.0.1 moved          none               the routed block and its sign-off stand, and only
                                                          fill under the new cells is taken away
 pins, pin order and outline           unchanged          the block's integration is not touched
-cells added                           1,500 or fewer     670 cells of ECO logic and the fill of the gaps
-                                                         left around them
+cells added                           1,500 or fewer     482 cells of ECO logic, 69 buffers and the fill of
+                                                         the gaps left around them
 nets rerouted                         3,500 or fewer     the ECO's own nets and the neighbours over its cells
 setup and hold slack, every corner    0 or more          the block's limits, with no margin given up
 and mode

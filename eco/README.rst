@@ -24,3 +24,33 @@ The ECO itself is flow/eco.mk with the scripts in flow/eco. The added logic is
 written in flow/eco/limit_logic.sv against the nets of the routed strip,
 synthesized alone and stitched in by flow/eco/stitch.tcl. Sign-off proves the
 result equal to the patched RTL's own synthesis (signoff/rx_timing_eco.toml).
+
+The stages of flow/eco.mk are listed in the next table. Each writes a
+database under build/eco and is redone when the content of its inputs
+changes.
+
+==================== =========================================================
+Stage                Script and work
+==================== =========================================================
+1_stitch             stitch.tcl: ECO cells and nets, buffers on the taps and
+                     on the fint enables, rewired pins, dead cells removed,
+                     new cells legalized with every start cell locked, new
+                     flip-flops on the clock tree's leaves and the scan
+                     enable's nets (two at most to a net) and on chain 8
+critical.nets        critical_nets.tcl: nets on release 1.0.1's tightest
+                     paths, whose wires the routing keeps
+start_check.rpt      check_pass.tcl: the router's checker over release
+                     1.0.1's strip, whose own markers are not mended
+3_route              route.py, route_scratch.tcl, splice.py, def_to_odb.tcl:
+                     the ECO's nets and their neighbours routed from DEF with
+                     every other net held as an obstacle and M3 blocked
+                     under the supply straps; then check_pass.tcl and
+                     new_markers.py over the strip
+4_mend               mend.py and the same scripts: up to three passes around
+                     the new markers of the pass before
+5_swap               swap.tcl: SLVT twins on paths through the routed nets
+                     that are within 5 ps of setup at SS, chosen on an
+                     extracted copy; apply_swaps.tcl applies them
+final                finish.tcl: fill, final database, netlist and
+                     parasitics; then the GDS and the picture
+==================== =========================================================

@@ -63,4 +63,7 @@ release-     make,       +0.95     0         +2.8      0          0      strip, 
                                                                                       --release PASS at both levels with faults
 release-1.1  ECO, first  -33.6     not read  +4.4      0          149    strip, 670   stitched without moving a start cell;
              route                                                router ECO cells    routing and setup open, not signed off
+release-     ECO, trial  +5.95     0         +2.17     0          511    strip, 551   hold through the fint enable, buffered
+1.1-2        p4 routed                                            check  ECO cells    taps, clock and scan leaves spread, SLVT
+                                                                                      swaps; routing open, not signed off
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================

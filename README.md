@@ -68,20 +68,26 @@ follows the loop one cycle later than in release 1.0.1 (interface section
 2.2).
 
 **Release 1.1 is not signed off.** Its function is written and passes the
-bench: the change was reviewed before its RTL (design review, section 3), and with
-the ECO's sign-off configuration the bench (12 runs), coverage (100% of
-lines and branches) and mutants (30 of 30, 18 of 20) pass on the patched
-RTL. The bench measures 9,027 cycles of recovery with the anti-windup and
-10,080 without it. The ECO places its 670 cells without moving any cell of
-release 1.0.1, but its routing is not finished: the first routing pass
-leaves 149 router markers, and on that pass the unchanged freq word adder
-misses setup by 33.6 ps and the frequency integrator's input by 14.2 ps at
-SS, because nets next to the new cells were routed again. No final ECO
-database exists yet, so the ECO's sign-off, own checks and hand-off views
-have not run, and the open items stand in `signoff/pending`. Run
-release-1.1 (`runs/release-1.1.rst`) records what was run. Release 1.0.1
-below remains the signed-off design, and its hand-off views are the ones
-delivered.
+bench: the change was reviewed before its RTL (design review, section 3),
+and with the ECO's sign-off configuration the bench (12 runs), coverage
+(100% of lines and branches) and mutants (30 of 30, 18 of 20) pass on the
+patched RTL (run release-1.1). The bench measures 9,027 cycles of recovery
+with the anti-windup and 10,080 without it. The ECO adds 551 cells without
+moving any cell of release 1.0.1, and on its stitched database sign-off's
+equiv, rtl, gatesim, structure, crossings and frozen checks pass (run
+release-1.1-2, with `--only`). On a routed trial, after threshold-flavour
+swaps on the paths it touches, sign-off's timing reads setup +5.95 ps at
+SS and hold +2.17 ps at FF in func mode (release 1.0.1: +0.95 ps and
++2.8 ps). Its routing is not clean: sign-off's routing check found 511
+markers next to the ECO's wires, mostly corner-spacing and end-of-line
+rules against held wires that the router does not judge, and the flow now
+checks each pass with the router's checker and mends around what it finds;
+that flow had not finished when release-1.1-2 was recorded. No final ECO
+database exists yet, so the ECO's whole sign-off run, own checks and
+hand-off views have not run, and the open items stand in
+`signoff/pending`. Runs release-1.1 and release-1.1-2 (`runs/`) record
+what was run. Release 1.0.1 below remains the signed-off design, and its
+hand-off views are the ones delivered.
 
 ## Release 1.0.1
 
