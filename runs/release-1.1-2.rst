@@ -142,9 +142,10 @@ came from the ECO's scripts and were fixed:
   and applied to the routed database by apply_swaps.tcl. With that,
   trial p4 again: no min-area marker, and sign-off's frozen check counts
   2,329 nets rerouted instead of 12,027. The DRC deck's 7,717 markers of
-  V1 enclosure by M2 on trial p4 are taken to come from the lost patches,
-  which is not yet shown: the deck was started on trial p4 again and had
-  not finished when this was written.
+  V1 enclosure by M2 on trial p4 came from the lost patches: on trial p4
+  again the deck judged 273 markers, none of them V1 enclosure (73 and
+  174 corner to corner on M2 and M3, 18 and 8 spacing on M4 and M5), and
+  LVS found the 34 shorts of the router markers and no missing wire.
 - 1,962 supply pins of the new fill were on no net: the database read back
   from DEF carries no global connection rules. finish.tcl now gives them
   again and stops if a supply pin stays unconnected; trial p4 again: grid
@@ -159,8 +160,31 @@ came from the ECO's scripts and were fixed:
   sign-off's check of release 1.0.1 did not count).
 
 flow/eco.mk now checks each pass that way and mends around the checker's
-new markers, up to three further passes; that flow was started at the end
-of this run and had not finished when this record was written.
+new markers, up to three further passes. That flow was started at the end
+of this run, at commit f34d3cd (``make eco-gds``). Its first pass routed
+2,426 nets; the router reported 104 markers after its seventh iteration,
+and the checker over the strip found 582, of which 560 are not release
+1.0.1's (270 corner spacing, 163 end-of-line, 113 shorts, 14 metal or cut
+spacing). The first mend pass frees the nets within 2 um of them: 4,100
+nets, 1,795 of them held before, which would take the nets rerouted past
+the target of 3,500, and was stopped. Of the 560 markers, 494 lie between
+a net that the pass routed and one that it held (267 of corner spacing,
+120 of end-of-line keep-out, 72 shorts), 47 between a net and a cell (37
+of them shorts of held nets), 13 between two routed nets and 6 on one
+net. Mending around the held wires therefore does not look like the way
+to close: the held wires' spacing has to be kept by the router in the
+same pass.
+
+A trial (e20, ``ECO_HELD_END_EXTENSION=20`` for route.py) made each held
+wire's copy on M2 to M7 20 nm longer at both ends, so that a routed wire
+ending beside a held wire's end would meet it as a parallel run. The
+router then reported 307 markers after seven iterations instead of 104,
+and the checker found 607 new ones, 256 of them corner spacing between a
+routed and a held net: the corners are not at the held wires' ends alone
+(the via pads of held nets were not extended). The next step is to give
+the held nets' via pads and wires the rules' keep-out in the router's own
+terms, and to find the held nets that lie over new cells (the shorts with
+a cell).
 
 The scan enables of the 33 new flip-flops were all on the reference
 register's net, which broke the slew limit (67 pins up to 0.68 ns at SS).
@@ -203,6 +227,8 @@ goals                               trial p4          cells_added 551, setup and
                                                       every net) and drc_violations failed
 frozen                              trial p4 again,   passed; nets_rerouted 2,329 of 3,500,
                                     patches kept      cells_resized 127 (the swaps)
+drc, lvs                            trial p4 again    failed: 273 judged markers (section 4);
+                                                      34 shorts, no wire missing
 levels                              trial p4          passed; faults N/A (no [[fault]])
 =================================== ================= =====================================
 

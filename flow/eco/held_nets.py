@@ -4,6 +4,8 @@
 
 import odb
 
+EXTENDED_LAYERS = {"M2", "M3", "M4", "M5", "M6", "M7"}
+
 
 def wire_shapes(net):
     """Every segment and via of a net's wires, with the layer it lies on last."""
@@ -26,10 +28,13 @@ def wire_shapes(net):
     return found
 
 
-def hold(block, routed, net_shapes):
+def hold(block, routed, net_shapes, end_extension=0):
     """Makes every signal net outside routed a special net with a special
     copy of its wires, and drops its global routing guides. Returns the
-    held nets."""
+    held nets. With end_extension, each wire of the copy on M2 to M7 is
+    longer by that much at both ends, so that a routed wire that ends beside
+    a held one's end meets it as a parallel run, which the router judges,
+    rather than corner to corner."""
     held = []
     for net in block.getNets():
         if net.getName() in routed or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
@@ -41,7 +46,13 @@ def hold(block, routed, net_shapes):
                 if entry[0] == "via":
                     odb.dbSBox_create(swire, entry[1], entry[2], entry[3], "NONE")
                 else:
-                    odb.dbSBox_create(swire, entry[1], entry[2], entry[3], entry[4], entry[5], "NONE")
+                    x1, y1, x2, y2 = entry[2:6]
+                    if end_extension and entry[6] in EXTENDED_LAYERS:
+                        if x2 - x1 >= y2 - y1:
+                            x1, x2 = x1 - end_extension, x2 + end_extension
+                        else:
+                            y1, y2 = y1 - end_extension, y2 + end_extension
+                    odb.dbSBox_create(swire, entry[1], x1, y1, x2, y2, "NONE")
         net.setSpecial()
         held.append(net)
     return held

@@ -134,7 +134,10 @@ design.evalTclString(f"write_def {stem}_base.def")
 
 # Nets without wires are held too, and every held net drops the guides of
 # release 1.0.1's global routing, which the router would otherwise read.
-held = hold(block, touched, net_shapes)
+# ECO_HELD_END_EXTENSION lengthens the held wires' copies (held_nets.py);
+# the flow leaves it at 0, since 20 nm left as many corner-spacing markers
+# against held wires and three times the router's (run release-1.1-2).
+held = hold(block, touched, net_shapes, int(os.environ.get("ECO_HELD_END_EXTENSION", "0")))
 print(f"ECO: {len(held)} nets held, {len(touched)} nets to route")
 
 # ----------------------------------------------------------------------------
