@@ -682,19 +682,27 @@ routed together with the nets whose wires on M1 to M5 pass within 0.5 um of
 a new cell or of a cell with a rewired pin, except those that reach a cell
 under a strap, the nets of ports, and the nets on release 1.0.1's tightest
 paths (the ten worst paths to each endpoint within 25 ps of setup at the
-slow corner or 10 ps of hold at the fast corner). Every other net keeps
-its wires of release 1.0.1, held as an obstacle while the router runs, and
-M3 is blocked under the supply straps for the routed nets. After each pass
-the router's checker judges the whole strip, since the router does not
-judge every rule against held wires, and up to three further passes route
-again the nets near each marker that release 1.0.1 does not have. The new
+slow corner or 10 ps of hold at the fast corner). Such a net is routed
+again all the same where its wires on M1 or M2 lie over a new cell, since
+they cover the cell's pins. Every other net keeps its wires of release
+1.0.1, held as an obstacle with the router's patches while the router
+runs, and M3 is blocked under the supply straps for the routed nets. After
+each pass the router's checker judges the whole strip. The router does not
+judge corner spacing against held wires, so a routed wire that ends on the
+next track less than 20 nm past a held wire's corner is lengthened 2 nm
+past that corner, which turns the two corners into a parallel run at the
+track spacing. Up to three further passes route again the nets that the
+remaining markers name, where release 1.0.1 does not have them, with M3
+free under the straps, since a net that reaches a pin under a strap has
+no other way in. The new
 flip-flops join the nearest leaves of the strip's clock tree and the
 nearest nets of the scan enable's tree, at most two to a net. Last, every
 path that is within
 5 ps of setup at the slow corner in the functional mode and that passes
 through a net the ECO routed, its clock paths included, takes the SLVT twins
-of the LVT cells on its data path; a twin has the same footprint and pins,
-so no cell moves and no wire changes.
+of the LVT cells on its data path, and the driver of each net with a pin
+over the slew limit at the slow corner takes its SLVT twin too; a twin has
+the same footprint and pins, so no cell moves and no wire changes.
 
 The ECO's own targets are listed in the next table. They stand as goals in
 its sign-off configuration, next to the block's limits, which it keeps.

@@ -43,14 +43,17 @@ start_check.rpt      check_pass.tcl: the router's checker over release
                      1.0.1's strip, whose own markers are not mended
 3_route              route.py, route_scratch.tcl, splice.py, def_to_odb.tcl:
                      the ECO's nets and their neighbours routed from DEF with
-                     every other net held as an obstacle and M3 blocked
-                     under the supply straps; then check_pass.tcl and
-                     new_markers.py over the strip
-4_mend               mend.py and the same scripts: up to three passes around
-                     the new markers of the pass before
+                     every other net held as an obstacle, its patches
+                     included, and M3 blocked under the supply straps; then
+                     check_pass.tcl and new_markers.py over the strip,
+                     corners.py on the corner markers, and the check again
+4_mend               mend.py and the same scripts: up to three passes that
+                     route again the nets named by the new markers of the
+                     pass before, with M3 free under the supply straps
 5_swap               swap.tcl: SLVT twins on paths through the routed nets
-                     that are within 5 ps of setup at SS, chosen on an
-                     extracted copy; apply_swaps.tcl applies them
+                     that are within 5 ps of setup at SS, and on the
+                     drivers of nets over the slew limit at SS, chosen on
+                     an extracted copy; apply_swaps.tcl applies them
 final                finish.tcl: fill, final database, netlist and
                      parasitics; then the GDS and the picture
 ==================== =========================================================

@@ -112,9 +112,11 @@ $(ECO)/critical.nets: $(ECO)/stamps/critical.sha
 	@grep '^ECO:' $(ECO)/logs/2_critical.log
 
 # Each routing pass prepares its DEF files from the database (route.py,
-# mend.py), routes them in a session of its own (route_scratch.tcl), and
-# splices the routed nets back into the design (splice.py, def_to_odb.tcl).
-ECO_ROUTE_SCRIPTS := flow/eco/route_scratch.tcl flow/eco/splice.py flow/eco/def_to_odb.tcl
+# mend.py), routes them in a session of its own (route_scratch.tcl),
+# splices the routed nets back into the design (splice.py, def_to_odb.tcl),
+# and lengthens routed wires that end diagonally beside a held one
+# (corners.py), which the router does not judge.
+ECO_ROUTE_SCRIPTS := flow/eco/route_scratch.tcl flow/eco/splice.py flow/eco/def_to_odb.tcl flow/eco/corners.py
 ECO_PYTHON_OPENROAD := $(TOP_RUN) openroad -python -no_init -no_splash -threads 8 -exit
 ECO_TCL_OPENROAD    := $(TOP_RUN) openroad -no_init -no_splash -threads 8 -exit
 
@@ -124,9 +126,12 @@ define eco_route_pass
 	@ECO_SCRATCH=$(1) ECO_ROUTE_ITERATIONS=$(4) $(TOP_LOGGED) $(1)_scratch.log $(ECO_TCL_OPENROAD) flow/eco/route_scratch.tcl
 	@$(TOP_LOGGED) $(1)_splice.log $(PYTHON) flow/eco/splice.py $(1)_base.def $(1)_routed.def $(1).routed $(1)_spliced.def
 	@ECO_SPLICED_DEF=$(1)_spliced.def STAGE_OUT=$(1).odb $(TOP_LOGGED) $(1)_odb.log $(ECO_TCL_OPENROAD) flow/eco/def_to_odb.tcl
+	@ECO_CHECK_REPORT=$(1)_routed_check.rpt STAGE_IN=$(1).odb $(TOP_LOGGED) $(1)_routed_check.log $(ECO_TCL_OPENROAD) flow/eco/check_pass.tcl
+	@$(PYTHON) flow/eco/new_markers.py $(ECO)/start_check.rpt $(1)_routed_check.rpt $(1)_routed_new.rpt > $(1)_routed_new.log
+	@ECO_MARKERS=$(1)_routed_new.rpt $(call ECO_LEVEL,$(1).odb,$(1).odb) $(TOP_LOGGED) $(1)_corners.log $(ECO_PYTHON_OPENROAD) flow/eco/corners.py
 	@ECO_CHECK_REPORT=$(1)_check.rpt STAGE_IN=$(1).odb $(TOP_LOGGED) $(1)_check.log $(ECO_TCL_OPENROAD) flow/eco/check_pass.tcl
 	@$(PYTHON) flow/eco/new_markers.py $(ECO)/start_check.rpt $(1)_check.rpt $(1)_new.rpt > $(1)_new.log
-	@grep -h '^ECO:' $(1)_prepare.log $(1)_splice.log $(1)_check.log $(1)_new.log
+	@grep -h '^ECO:' $(1)_prepare.log $(1)_splice.log $(1)_routed_check.log $(1)_routed_new.log $(1)_corners.log $(1)_new.log
 	@grep 'Number of violations' $(1)_scratch.log | tail -1
 endef
 
@@ -144,16 +149,20 @@ $(ECO)/stamps/route.sha: $(ECO)/1_stitch.odb $(ECO)/critical.nets $(ECO)/start_c
 	@$(TOP_STAMP) $@ $(ECO)/1_stitch.odb $(ECO)/1_stitch.nets $(ECO)/1_stitch.cells $(ECO)/1_stitch.rewired \
 	    $(ECO)/critical.nets $(ECO)/start_check.rpt flow/eco/route.py flow/eco/held_nets.py \
 	    flow/eco/check_pass.tcl flow/eco/new_markers.py \
-	    $(ECO_ROUTE_SCRIPTS) $(ECO_STAGE)
+	    $(ECO_ROUTE_SCRIPTS) $(ECO_STAGE) -- "$(ECO_FIRST_ITERATIONS)"
 
-# The first pass stops after its seventh iteration, by when its markers had
-# fallen from about 3,700 to about 150 and later iterations gained little.
+# The first pass runs to the router's iteration 20. At iteration 6 it still
+# had 138 markers, most of them in the crowded rows beside the strap pair
+# at x = 494 um, and the later iterations took them to about ten (run
+# release-1.1-3).
+ECO_FIRST_ITERATIONS := 20
+
 $(ECO)/3_route.odb: $(ECO)/stamps/route.sha
-	$(call eco_route_pass,$(ECO)/3_route,$(ECO)/1_stitch.odb,flow/eco/route.py,6)
+	$(call eco_route_pass,$(ECO)/3_route,$(ECO)/1_stitch.odb,flow/eco/route.py,$(ECO_FIRST_ITERATIONS))
 
 $(ECO)/stamps/mend.sha: $(ECO)/3_route.odb top-force
 	@$(TOP_STAMP) $@ $(ECO)/3_route.odb $(ECO)/3_route_new.rpt $(ECO)/critical.nets flow/eco/mend.py flow/eco/held_nets.py \
-	    $(ECO_ROUTE_SCRIPTS) $(ECO_STAGE)
+	    $(ECO_ROUTE_SCRIPTS) $(ECO_STAGE) -- "$(ECO_MEND_ITERATIONS) $(ECO_MEND_PASSES)"
 
 # Each pass is checked whole over the strip by the router's checker
 # (check_pass.tcl), since the router does not judge every rule against held
@@ -163,7 +172,7 @@ $(ECO)/stamps/mend.sha: $(ECO)/3_route.odb top-force
 $(ECO)/4_mend.odb: $(ECO)/stamps/mend.sha
 	@rm -f $(ECO)/4_mend_*.odb $(ECO)/4_mend_*.routed
 	@last=$(ECO)/3_route; \
-	for pass in 1 2 3; do \
+	for pass in $$(seq 1 $(ECO_MEND_PASSES)); do \
 	    grep -q 'violation type' $${last}_new.rpt || break; \
 	    $(MAKE) --no-print-directory ECO_MEND_IN=$$last ECO_MEND_STEM=$(ECO)/4_mend_$$pass eco-mend-pass || exit 1; \
 	    last=$(ECO)/4_mend_$$pass; \
@@ -172,9 +181,18 @@ $(ECO)/4_mend.odb: $(ECO)/stamps/mend.sha
 	cat $(ECO)/3_route.routed $(ECO)/4_mend_*.routed 2>/dev/null | sort -u > $(ECO)/4_mend.routed; \
 	echo "ECO: $$(grep -c 'violation type' $(ECO)/4_mend_new.rpt || true) new markers of the check after the last pass, $$(wc -l < $(ECO)/4_mend.routed) nets routed in all"
 
+# Up to three later passes. ECO_MEND_PASSES=1 on make's command line stops
+# after the first.
+ECO_MEND_PASSES := 3
+
+# A later pass routes few nets, so it stops at iteration 12, ahead of the
+# router's first stubborn-tile iteration, which took 15 minutes a time over
+# the whole block in the first pass of run release-1.1-3.
+ECO_MEND_ITERATIONS := 12
+
 .PHONY: eco-mend-pass
 eco-mend-pass:
-	$(call eco_route_pass,$(ECO_MEND_STEM),$(ECO_MEND_IN).odb,flow/eco/mend.py,20)
+	$(call eco_route_pass,$(ECO_MEND_STEM),$(ECO_MEND_IN).odb,flow/eco/mend.py,$(ECO_MEND_ITERATIONS))
 
 # Paths through the nets that the ECO routed, within 5 ps of setup at SS in
 # the functional mode's constraints, take SLVT twins of their LVT cells

@@ -28,14 +28,74 @@ def wire_shapes(net):
     return found
 
 
-def hold(block, routed, net_shapes, end_extension=0):
+def def_patches(def_path):
+    """The patches (RECT in a net's routing) of every regular net in a DEF
+    file, as {net name without escapes: [(layer, x1, y1, x2, y2)]}. The
+    router adds them where a wire end falls short of the minimum area; the
+    database's path iterator, which wire_shapes reads, does not return them,
+    so they are read from the DEF that the database writes."""
+    patches = {}
+    with open(def_path) as text:
+        for line in text:
+            if line.startswith("NETS "):
+                break
+        else:
+            raise SystemExit(f"held_nets.py: no NETS section in {def_path}")
+        tokens = []
+        for line in text:
+            if line.startswith("END NETS"):
+                break
+            tokens.extend(line.replace("(", " ( ").replace(")", " ) ").split())
+        else:
+            raise SystemExit(f"held_nets.py: NETS section of {def_path} not ended")
+    name = layer = None
+    x = y = None
+    i = 0
+    while i < len(tokens):
+        token = tokens[i]
+        if token == "-" and name is None:
+            name = tokens[i + 1].replace("\\", "")
+            i += 2
+            continue
+        if token == ";":
+            name = layer = x = y = None
+        elif token in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
+            layer = tokens[i + 1]
+            i += 2
+            continue
+        elif token == "RECT" and layer is not None:
+            if tokens[i + 1] != "(" or tokens[i + 6] != ")":
+                raise SystemExit(f"held_nets.py: unread patch of {name} in {def_path}")
+            dx1, dy1, dx2, dy2 = (int(value) for value in tokens[i + 2:i + 6])
+            patches.setdefault(name, []).append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
+            i += 7
+            continue
+        elif token in ("MASK", "STYLE", "TAPERRULE"):
+            i += 2
+            continue
+        elif token == "VIRTUAL":
+            i += 5
+            continue
+        elif token == "(" and layer is not None:
+            end = tokens.index(")", i)
+            values = tokens[i + 1:end]
+            x = x if values[0] == "*" else int(values[0])
+            y = y if values[1] == "*" else int(values[1])
+            i = end + 1
+            continue
+        i += 1
+    return patches
+
+
+def hold(block, routed, net_shapes, end_extension=0, patches=None):
     """Makes every signal net outside routed a special net with a special
-    copy of its wires, and drops its global routing guides. Returns the
-    held nets. With end_extension, each wire of the copy on M2 to M7 is
+    copy of its wires and of its patches, and drops its global routing
+    guides. Returns the held nets. With end_extension, each wire of the copy on M2 to M7 is
     longer by that much at both ends, so that a routed wire that ends beside
     a held one's end meets it as a parallel run, which the router judges,
     rather than corner to corner."""
     held = []
+    tech = block.getDataBase().getTech()
     for net in block.getNets():
         if net.getName() in routed or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
             continue
@@ -53,6 +113,8 @@ def hold(block, routed, net_shapes, end_extension=0):
                         else:
                             y1, y2 = y1 - end_extension, y2 + end_extension
                     odb.dbSBox_create(swire, entry[1], x1, y1, x2, y2, "NONE")
+            for layer, x1, y1, x2, y2 in (patches or {}).get(net.getName().replace("\\", ""), ()):
+                odb.dbSBox_create(swire, tech.findLayer(layer), x1, y1, x2, y2, "NONE")
         net.setSpecial()
         held.append(net)
     return held
@@ -92,3 +154,4 @@ def block_strap_columns(block, columns, margin=40):
     for left, right in columns:
         odb.dbObstruction_create(block, layer, left - margin, fence.yMin(), right + margin, fence.yMax())
     return len(columns)
+

@@ -2,11 +2,13 @@
 # mend.py : later routing passes around the markers of the pass before
 # ============================================================================
 """Run with openroad -python. Every net that a marker of the pass before
-names, and every other net with wires on M1 to M5 within 2 um of a marker,
-is routed again, except a net of release 1.0.1's tightest paths or one
-that reaches a cell under a supply strap, unless a marker names it. Every
-other net keeps its wires and is held as in route.py, and the same DEF
-files are written for route_scratch.tcl."""
+names is routed again, and with ECO_MEND_MARGIN every other net with wires
+on M1 to M5 that near a marker, except a net of release 1.0.1's tightest
+paths or one that reaches a cell under a supply strap. Every other net
+keeps its wires and is held as in route.py, and the same DEF files are
+written for route_scratch.tcl. A held net that a marker names is routed
+again as a regular net, so the router then judges every rule between it
+and its neighbour."""
 
 import os
 import re
@@ -16,7 +18,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from held_nets import block_strap_columns, hold, strap_columns, under_strap, wire_shapes  # noqa: E402
+from held_nets import def_patches, hold, strap_columns, under_strap, wire_shapes  # noqa: E402
 
 tech = Tech()
 design = Design(tech)
@@ -51,7 +53,9 @@ with open(stem_in + ".nets") as listing:
 with open(stem_in + ".neighbours") as listing:
     routed |= set(line.strip() for line in listing if line.strip())
 
-MARGIN = 2000
+# The flow routes only the named nets. A margin of 2 um would have routed
+# 4,100 nets after the first pass of release-1.1-2.
+MARGIN = int(os.environ.get("ECO_MEND_MARGIN", "0"))
 LOW_LAYERS = {"M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"}
 areas = [(x1 - MARGIN, y1 - MARGIN, x2 + MARGIN, y2 + MARGIN) for x1, y1, x2, y2 in markers]
 
@@ -111,13 +115,14 @@ print(f"ECO: {len(again)} nets routed again, {len(again - routed)} of them held 
 # The design as it will be, every held net with its own wires
 design.evalTclString(f"write_def {stem}_base.def")
 
-held = hold(block, again, net_shapes)
+held = hold(block, again, net_shapes, patches=def_patches(f"{stem}_base.def"))
 print(f"ECO: {len(held)} nets held")
 
 # The router runs on this in a session of its own, read from DEF: run in
-# the session that made the special copies, it crashed on finishing. Only
-# this copy has the blockages under the supply straps.
-print(f"ECO: M3 blocked under {block_strap_columns(block, columns)} supply strap columns for routing")
+# the session that made the special copies, it crashed on finishing. M3 is
+# not blocked under the supply straps here, unlike in the first pass: every
+# short that the first pass of run release-1.1-3 left reached a pin under a
+# strap, whose only way in was a vertical M3 stub between the straps' vias.
 design.evalTclString(f"write_def {stem}_scratch.def")
 with open(stem + ".routed", "w") as listing:
     listing.write("\n".join(sorted(again)) + "\n")

@@ -14,7 +14,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from held_nets import block_strap_columns, hold, strap_columns, under_strap, wire_shapes  # noqa: E402
+from held_nets import block_strap_columns, def_patches, hold, strap_columns, under_strap, wire_shapes  # noqa: E402
 
 tech = Tech()
 design = Design(tech)
@@ -51,27 +51,38 @@ LOW_LAYERS = {"M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"}
 # since a net leaves them anew there. The other cells on a touched net keep
 # their neighbours' wires: the net's old wires reached their pins, and the
 # track they took is free again once those wires are removed.
-boxes = {}
-reached = set()
-for suffix in (".cells", ".rewired"):
+def listed(suffix):
     with open(os.path.splitext(stage_in)[0] + suffix) as listing:
-        reached |= set(line.split()[0] for line in listing if line.strip())
-for inst_name in sorted(reached):
-        inst = block.findInst(inst_name)
-        box = inst.getBBox()
-        area = (box.xMin() - MARGIN, box.yMin() - MARGIN, box.xMax() + MARGIN, box.yMax() + MARGIN)
+        return set(line.split()[0] for line in listing if line.strip())
+
+
+def bucketed(names, margin):
+    boxes = {}
+    for inst_name in sorted(names):
+        box = block.findInst(inst_name).getBBox()
+        area = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
         for bx in range(area[0] // BUCKET, area[2] // BUCKET + 1):
             for by in range(area[1] // BUCKET, area[3] // BUCKET + 1):
                 boxes.setdefault((bx, by), []).append(area)
+    return boxes
 
 
-def over_new_cell(x1, y1, x2, y2):
+def overlaps(boxes, x1, y1, x2, y2):
     for bx in range(x1 // BUCKET, x2 // BUCKET + 1):
         for by in range(y1 // BUCKET, y2 // BUCKET + 1):
             for area in boxes.get((bx, by), ()):
                 if x1 < area[2] and x2 > area[0] and y1 < area[3] and y2 > area[1]:
                     return True
     return False
+
+
+near_reached = bucketed(listed(".cells") | listed(".rewired"), MARGIN)
+
+# A held wire on M1 or M2 over a new cell lies on its pins or in their way,
+# so its net is routed again even where the net would otherwise keep its
+# wires (run release-1.1-3: 37 shorts with new cells).
+CELL_LAYERS = {"M1", "V1", "M2"}
+on_new_cell = bucketed(listed(".cells"), 0)
 
 
 # The supply straps on M7 come down to every rail through a stack of vias,
@@ -95,16 +106,17 @@ for net in block.getNets():
         continue
     found = wire_shapes(net)
     net_shapes[net.getName()] = found
-    if net.getName() in kept or any(under_strap(iterm.getInst(), columns) for iterm in net.getITerms()):
-        continue
     # A port's net keeps its wires to the pin at the block's edge.
-    if len(net.getBTerms()) > 0:
-        continue
+    keeps = net.getName() in kept or any(under_strap(iterm.getInst(), columns) for iterm in net.getITerms()) \
+        or len(net.getBTerms()) > 0
     for entry in found:
         if entry[-1] not in LOW_LAYERS:
             continue
         x1, y1, x2, y2 = entry[-5:-1] if entry[0] == "via" else entry[2:6]
-        if over_new_cell(x1, y1, x2, y2):
+        if keeps and entry[-1] in CELL_LAYERS and overlaps(on_new_cell, x1, y1, x2, y2):
+            neighbours.add(net.getName())
+            break
+        if not keeps and overlaps(near_reached, x1, y1, x2, y2):
             neighbours.add(net.getName())
             break
 if os.environ.get("ECO_NEIGHBOUR_MODE") == "strip":
@@ -137,7 +149,8 @@ design.evalTclString(f"write_def {stem}_base.def")
 # ECO_HELD_END_EXTENSION lengthens the held wires' copies (held_nets.py);
 # the flow leaves it at 0, since 20 nm left as many corner-spacing markers
 # against held wires and three times the router's (run release-1.1-2).
-held = hold(block, touched, net_shapes, int(os.environ.get("ECO_HELD_END_EXTENSION", "0")))
+patches = def_patches(f"{stem}_base.def")
+held = hold(block, touched, net_shapes, int(os.environ.get("ECO_HELD_END_EXTENSION", "0")), patches)
 print(f"ECO: {len(held)} nets held, {len(touched)} nets to route")
 
 # ----------------------------------------------------------------------------

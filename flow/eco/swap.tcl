@@ -69,6 +69,38 @@ for {set round 1} {$round <= 5} {incr round} {
     incr total $swaps
     if {$swaps == 0} break
 }
+
+# The new flip-flops' scan enables load the nets of the scan enable's tree,
+# two at most to a net, which took the slew at 31 pins of one net 11 ps over
+# its limit at SS (run release-1.1-3). The LVT driver of each net with a pin
+# over the limit takes its SLVT twin.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -corner slow
+set report [sta::redirect_string_end]
+set drivers [dict create]
+foreach line [split $report \n] {
+    if {![regexp {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+    }
+}
+set slew_swaps 0
+foreach inst [dict keys $drivers] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $name]} continue
+    set twin [$db findMaster [string range $name 0 end-1]SL]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    puts $record [list slew [$inst getName] $name [$twin getName]]
+    incr slew_swaps
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators -corner slow
+set after [sta::redirect_string_end]
+puts "ECO: [regexp -all {VIOLATED} $report] pins over the slew limit at SS, $slew_swaps drivers swapped,\
+    [regexp -all {VIOLATED} $after] pins over it after"
+incr total $slew_swaps
 close $record
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
