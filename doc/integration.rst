@@ -436,10 +436,10 @@ Release 1.0.1 has no open item. Both levels are SIGNOFF PASS in run
 closing-2 and again in the release runs of release 1.0.1
 (``runs/release-1.0.1.rst``), and the project's own checks passed on both,
 flat timing included (92.0 ps of skew across the block, 49.3 ps in the
-worst tile, run closing-2). Release 1.1 is not signed off: its routing is
-not clean and its block has not been through a whole sign-off run (runs
-release-1.1 and release-1.1-2, ``signoff/pending``), so the views delivered
-are release 1.0.1's. The
+worst tile, run closing-2). Release 1.1 is not signed off: its block has
+been through the ECO's whole sign-off run once (run release-1.1-3), but not
+from a clean checkout by ``make signoff``, and its open items stand in
+``signoff/pending``, so the views delivered are release 1.0.1's. The
 weaknesses that integration should know are listed in the next table.
 
 ============================ ==============================================
@@ -458,9 +458,8 @@ scan shift timing            the shift files time the ports only with
 one RC corner                the kit has one set of extraction rules, so
                              SS and FF were timed on the same nominal
                              parasitics, with no RC spread (section 10.3)
-release 1.1                  on a routed trial sign-off's timing reads
-                             setup +5.95 ps at SS and hold +2.17 ps at FF,
-                             but its routing check still finds 511
-                             markers next to the ECO's wires, so no final
-                             database exists (run release-1.1-2)
+release 1.1                  on the final ECO database sign-off's timing
+                             reads setup +4.4 ps at SS and hold +1.8 ps at
+                             FF, 1 ps less hold than release 1.0.1 (run
+                             release-1.1-3)
 ============================ ==============================================

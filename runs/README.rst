@@ -66,4 +66,7 @@ release-1.1  ECO, first  -33.6     not read  +4.4      0          149    strip, 
 release-     ECO, trial  +5.95     0         +2.17     0          511    strip, 551   hold through the fint enable, buffered
 1.1-2        p4 routed                                            check  ECO cells    taps, clock and scan leaves spread, SLVT
                                                                                       swaps; routing open, not signed off
+release-     ECO, make   +4.4      0         +1.8      0          0      strip, 551   held patches, corner fix, later passes
+1.1-3        stages                                                      ECO cells    without strap blockage; whole ECO
+                                                                                      sign-off: 30 pass, record row missing
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================

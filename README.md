@@ -73,21 +73,40 @@ and with the ECO's sign-off configuration the bench (12 runs), coverage
 (100% of lines and branches) and mutants (30 of 30, 18 of 20) pass on the
 patched RTL (run release-1.1). The bench measures 9,027 cycles of recovery
 with the anti-windup and 10,080 without it. The ECO adds 551 cells without
-moving any cell of release 1.0.1, and on its stitched database sign-off's
-equiv, rtl, gatesim, structure, crossings and frozen checks pass (run
-release-1.1-2, with `--only`). On a routed trial, after threshold-flavour
-swaps on the paths it touches, sign-off's timing reads setup +5.95 ps at
-SS and hold +2.17 ps at FF in func mode (release 1.0.1: +0.95 ps and
-+2.8 ps). Its routing is not clean: sign-off's routing check found 511
-markers next to the ECO's wires, mostly corner-spacing and end-of-line
-rules against held wires that the router does not judge, and the flow now
-checks each pass with the router's checker and mends around what it finds;
-that flow had not finished when release-1.1-2 was recorded. No final ECO
-database exists yet, so the ECO's whole sign-off run, own checks and
-hand-off views have not run, and the open items stand in
-`signoff/pending`. Runs release-1.1 and release-1.1-2 (`runs/`) record
-what was run. Release 1.0.1 below remains the signed-off design, and its
-hand-off views are the ones delivered.
+moving any cell of release 1.0.1, and its routing passes route 2,741 nets
+(2,657 of release 1.0.1's nets changed, by sign-off's count); they hold
+every other net's wires, lengthen routed wires that end
+diagonally beside a held corner, and route again the nets that the router's
+checker still names (specification section 12, run release-1.1-3).
+
+The ECO's sign-off configuration was run whole on the final ECO database in
+run release-1.1-3, from make's stages on release 1.0.1's build folder and
+not from a clean checkout. 30 checks passed, among them routing, DRC, LVS,
+slack at every corner and mode, electrical, frozen and goals, and it read
+SIGNOFF FAIL on its record check alone: `runs/signoff.csv` has no row for
+the ECO configuration, which only a run with `--record` writes. The ECO's
+own targets read as follows in that run.
+
+| ECO target | Bound | Measured | Run |
+|---|---|---|---|
+| Cells of release 1.0.1 moved | none | 0 (10 removed, as listed) | release-1.1-3 |
+| Pins, pin order and outline | unchanged | unchanged | release-1.1-3 |
+| Cells added | 1,500 or fewer | 551 | release-1.1-3 |
+| Nets rerouted | 3,500 or fewer | 2,657 | release-1.1-3 |
+| Setup slack, every corner and mode | 0 or more | +4.4 ps (func, SS) | release-1.1-3 |
+| Hold slack, every corner and mode | 0 or more | +1.8 ps (FF) | release-1.1-3 |
+| DRC | no judged marker | 0 judged | release-1.1-3 |
+
+The project's own checks of the ECO block (pin alignment, pin orders, cell
+check, scan shift through all ten chains, four-state on the patched RTL,
+its synthesis and the final netlist, flat timing at both corners, hand-off
+views) passed in run release-1.1-3, except idle against full-load power and
+the check of the hand-off views, which had not finished when it was
+recorded. Still open: `make signoff` from a clean checkout,
+which release 1.1 needs, has not been run; two mutants survive the bench
+(run release-1.1-3, section 5) and have no test yet; the open items stand
+in `signoff/pending`. Release 1.0.1 below remains the signed-off design,
+and its hand-off views are the ones delivered.
 
 ## Release 1.0.1
 
