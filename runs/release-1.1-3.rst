@@ -178,9 +178,12 @@ alignment, pin orders, the cell check, scan shift through all ten chains
 synthesis and the final netlist, flat timing and the hand-off passed.
 Flat timing read setup +4.4 ps at SS, hold +0.3 ps at FF (at
 ``fint[26]`` SI; release 1.0.1: +2.6 ps), 95.8 ps of skew across the
-block at SS (release 1.0.1: 92.0 ps) and 49.3 ps in the worst tile. Idle
-against full-load power and the check of the hand-off views had not
-finished when this record was written.
+block at SS (release 1.0.1: 92.0 ps) and 49.3 ps in the worst tile. The
+check of the hand-off views passed, and idle power read::
+
+    POWER PASS idle 13.999 mW is 4.84% of full load 289.352 mW (limit 15.0%)
+
+so all eleven own checks of the ECO block passed.
 
 5. Not run or not checked
 =========================
