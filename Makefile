@@ -81,13 +81,7 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
 
+# make signoff runs the same steps, with the sign-off runs and own checks
+# that do not feed the next build beside it (scripts/make_signoff.sh).
 signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-tile || failed="$$failed tile"; \
-	$(MAKE) --no-print-directory signoff-top || failed="$$failed top"; \
-	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
-	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every level SIGNOFF PASS or OPEN, own checks passed"
+	@MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" scripts/make_signoff.sh

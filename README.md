@@ -160,7 +160,10 @@ both levels, pin alignment between neighbouring tiles, the pin order tables
 against `doc/`, cell shares, flat timing and skew across the hierarchy, idle
 against full-load power, scan shift through every chain at both levels, the
 four-state reset check, and the views against the netlists. It takes
-several hours and runs outside CI. `make tile-gds`, `make top-gds` and the
+several hours and runs outside CI. The builds follow one another (tile,
+block, ECO), and each sign-off run and own check that the next build does
+not read runs beside it on the cores that the build leaves free
+(`scripts/make_signoff.sh`, whose logs go to `build/make_signoff/`). `make tile-gds`, `make top-gds` and the
 targets listed in `flow/tile.mk` and `flow/top.mk` run single stages; each
 stage reruns when the content of its inputs changes.
 
