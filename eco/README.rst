@@ -57,3 +57,11 @@ start_check.rpt      check_pass.tcl: the router's checker over release
 final                finish.tcl: fill, final database, netlist and
                      parasitics; then the GDS and the picture
 ==================== =========================================================
+
+``make eco-paths`` times the paths through the changed logic before and
+after, on release 1.0.1's routed block and on the ECO block, each with its
+own sign-off run's extraction and Liberty and release 1.0.1's delivered SDC
+of the functional mode (flow/eco/paths.tcl): setup at SS and hold at FF at
+the D pins of each group of flip-flops, and the whole block's worst.
+flow/eco/paths_table.py writes the table to ``build/eco/paths/paths.rst``
+and stops on a missing or unparsed line.

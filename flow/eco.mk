@@ -248,3 +248,36 @@ $(ECO)/final.png: $(ECO)/final.odb flow/eco/image.tcl flow/eco/picture.py
 	@test -s $@
 
 eco-image: $(ECO)/final.png
+
+# ----------------------------------------------------------------------------
+# Worst paths through the changed logic, before and after
+# ----------------------------------------------------------------------------
+# Release 1.0.1's routed block and the ECO block, each with its own sign-off
+# run's extraction and Liberty, timed against release 1.0.1's delivered SDC
+# of the functional mode: setup at SS, hold at FF (flow/eco/paths.tcl). The
+# table goes to $(ECO)/paths/paths.rst.
+ECO_PATHS            := $(ECO)/paths
+ECO_PATHS_BEFORE_RUN ?= build/signoff/rx_timing
+ECO_PATHS_AFTER_RUN  ?= build/signoff/rx_timing-eco
+ECO_PATHS_SDC        ?= build/handoff/block
+ECO_PATHS_CPUS       ?= 0-6
+.PHONY: eco-paths
+
+eco-paths:
+	@mkdir -p $(ECO_PATHS)
+	@failed=0; \
+	for side in before after; do \
+	    if [ $$side = before ]; then odb=$(TOP)/final.odb; run=$(ECO_PATHS_BEFORE_RUN); \
+	    else odb=$(ECO)/final.odb; run=$(ECO_PATHS_AFTER_RUN); fi; \
+	    for corner in SS FF; do \
+	        PATHS_CORNER=$$corner PATHS_ODB=$$odb PATHS_TIMING=$$run/timing/func/$$corner \
+	        PATHS_SPEF=$$run/parasitics/$$corner.spef PATHS_SDC=$(ECO_PATHS_SDC)/rx_timing_func_$$corner.sdc \
+	        taskset -c $(ECO_PATHS_CPUS) openroad -no_init -no_splash -exit flow/eco/paths.tcl \
+	            > $(ECO_PATHS)/$${side}_$$corner.log 2>&1 & \
+	    done; \
+	done; \
+	for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	if [ $$failed = 1 ]; then echo "eco-paths: a timing session failed, see $(ECO_PATHS)/*.log"; exit 1; fi
+	@$(PYTHON) flow/eco/paths_table.py $(ECO_PATHS)/before_SS.log $(ECO_PATHS)/before_FF.log \
+	    $(ECO_PATHS)/after_SS.log $(ECO_PATHS)/after_FF.log > $(ECO_PATHS)/paths.rst
+	@cat $(ECO_PATHS)/paths.rst
