@@ -11,6 +11,11 @@
 #   tile build -> block build -----------------> ECO build -> ECO sign-off -> ECO own checks
 #              \-> tile sign-off  \-> block sign-off, hand-off, own checks
 #
+# The own checks run one at a time. Each is pinned to one side core, but
+# idle power compiles its gate-level bench on all the cores it is given:
+# the side cores for the release, every core for the ECO block, whose checks
+# run once the builds are done.
+#
 # A step that fails does not stop the steps that do not read its output;
 # every failure is listed at the end, and the exit status is 1 if any.
 # SIGNOFF_ECO_FLAGS is passed to the ECO's sign-off run (--record for the
@@ -25,7 +30,8 @@ SIDE_CPUS=${SIGNOFF_SIDE_CPUS:-0-6}
 ECO_FLAGS=${SIGNOFF_ECO_FLAGS:-}
 LOGS=build/make_signoff
 # One core each for the own checks, inside the side cores
-SIDE_PINS=(FLAT_CPUS=2 POWER_CPU=3 SCAN_CPUS=4 PIN_ORDERS_CPUS=5 HANDOFF_CPUS=4-5)
+SIDE_PINS=(FLAT_CPUS=2 POWER_CPU="$SIDE_CPUS" SCAN_CPUS=4 PIN_ORDERS_CPUS=5 HANDOFF_CPUS=4-5)
+ALL_CPUS=${SIGNOFF_ALL_CPUS:-0-$(( $(nproc) - 1 ))}
 
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.status
@@ -66,8 +72,8 @@ release_checks=$!
 # 3. ECO on the block's routed database
 step eco-build $MAKE --no-print-directory eco
 step eco-signoff $SIGNOFF run signoff/rx_timing_eco.toml $ECO_FLAGS
+step eco-own-checks $MAKE --no-print-directory eco-own-checks POWER_CPU="$ALL_CPUS"
 wait "$release_checks"
-step eco-own-checks $MAKE --no-print-directory eco-own-checks
 
 # Verdicts and failures
 failed=""

@@ -18,6 +18,9 @@ step=${1:?step}
 shift
 cpu=${POWER_CPU:-10}
 run_pinned() { taskset -c "$cpu" "$@"; }
+# The gate-level bench compiles with one job for each core of POWER_CPU; the
+# simulation itself runs on one thread, so the figures do not depend on it.
+jobs=$(taskset -c "$cpu" nproc) || fail "POWER_CPU $cpu is not a core list"
 fail() { echo "POWER FAIL $*"; exit 1; }
 passed() { grep -qx "BENCH PASS" "$1" && ! grep -q "BENCH FAIL" "$1"; }
 kit_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -104,7 +107,7 @@ verilate)
     while read -r file; do libraries+=(-v "$file"); done < "$cells/files.txt"
     rm -rf "$dir"
     start=$(date +%s)
-    run_pinned verilator --cc --exe --build -j 1 --threads 1 --timing --trace-vcd --trace-underscore \
+    run_pinned verilator --cc --exe --build -j "$jobs" --threads 1 --timing --trace-vcd --trace-underscore \
         --top-module rx_timing_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
         -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O1" --Mdir "$dir" -o Vrx_timing_tb \
         "$package" "$POWER_TILE_NETLIST" "$POWER_TOP_NETLIST" "${libraries[@]}" \
