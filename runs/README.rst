@@ -69,4 +69,8 @@ release-     ECO, trial  +5.95     0         +2.17     0          511    strip, 
 release-     ECO, make   +4.4      0         +1.8      0          0      strip, 551   held patches, corner fix, later passes
 1.1-3        stages                                                      ECO cells    without strap blockage; whole ECO
                                                                                       sign-off: 30 pass, record row missing
+release-     make        +4.4      0         +1.8      0          0      strip, 551   make signoff, clean clone of 733915e: tile
+1.1-4        signoff                                                     ECO cells    and block PASS, same netlists; ECO record
+                                                                                      failed on a pending row; row committed,
+                                                                                      ECO configuration whole: SIGNOFF PASS
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================

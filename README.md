@@ -23,8 +23,11 @@ at both levels (`runs/release-1.0.1.rst`). The RTL was frozen at commit
 c8abc20 and changed once since, with its reason (specification section
 11). Slack is thin at both levels (setup +1.47 ps in the tile and +0.95 ps
 at the top), and the other weaknesses are listed in the integration notes
-(section 11). Release 1.1, the frequency limit as an ECO on this block, is
-in progress and not signed off (section Release 1.1 below).
+(section 11). Release 1.1, the frequency limit as an ECO on this block,
+has SIGNOFF PASS at the tile, the block and the ECO configuration on
+databases that `make signoff` rebuilt from a clean clone (run
+release-1.1-4), but make signoff itself stopped on a bookkeeping row and
+has not yet passed end to end (section Release 1.1 below).
 
 ## Targets and results
 
@@ -67,45 +70,56 @@ frequency word is now registered once more after the limit, so `freq_word`
 follows the loop one cycle later than in release 1.0.1 (interface section
 2.2).
 
-**Release 1.1 is not signed off.** Its function is written and passes the
-bench: the change was reviewed before its RTL (design review, section 3),
-and with the ECO's sign-off configuration the bench (12 runs), coverage
-(100% of lines and branches) and mutants (30 of 30, 18 of 20) pass on the
-patched RTL (run release-1.1). The bench measures 9,027 cycles of recovery
-with the anti-windup and 10,080 without it. The ECO adds 551 cells without
-moving any cell of release 1.0.1, and its routing passes route 2,741 nets
-(2,657 of release 1.0.1's nets changed, by sign-off's count); they hold
-every other net's wires, lengthen routed wires that end
-diagonally beside a held corner, and route again the nets that the router's
-checker still names (specification section 12, run release-1.1-3).
+**Release 1.1 is signed off on rebuilt databases, but not yet by one
+passing `make signoff`.** Run release-1.1-4 was `make signoff` on a clean
+clone of commit 733915e with an empty build folder: it rebuilt release
+1.0.1 (netlists equal to run release-1.0.1's) and the ECO block (netlist
+equal to run release-1.1-3's), and gave SIGNOFF PASS for the tile and the
+block. The ECO configuration's run in it wrote the configuration's row of
+`runs/signoff.csv` (`--record`) and passed 30 checks, but failed its record
+check on a pending row that the same commit still held for the missing
+record, so make signoff exited 1. With the row committed and the pending
+list removed (commit 2e383fc), the ECO configuration run whole on the same
+databases gave:
 
-The ECO's sign-off configuration was run whole on the final ECO database in
-run release-1.1-3, from make's stages on release 1.0.1's build folder and
-not from a clean checkout. 30 checks passed, among them routing, DRC, LVS,
-slack at every corner and mode, electrical, frozen and goals, and it read
-SIGNOFF FAIL on its record check alone: `runs/signoff.csv` has no row for
-the ECO configuration, which only a run with `--record` writes. The ECO's
-own targets read as follows in that run.
+    SIGNOFF PASS rx_timing-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The function was reviewed before its RTL (design review, section 3), and
+the bench (12 runs), coverage (100% of lines and branches) and mutants (30
+of 30, 18 of 20) pass on the patched RTL in that run. The bench measures
+9,027 cycles of recovery with the anti-windup and 10,080 without it. The
+ECO's own targets read as follows in run release-1.1-4 (both sign-off runs
+of the ECO configuration gave the same figures).
 
 | ECO target | Bound | Measured | Run |
 |---|---|---|---|
-| Cells of release 1.0.1 moved | none | 0 (10 removed, as listed) | release-1.1-3 |
-| Pins, pin order and outline | unchanged | unchanged | release-1.1-3 |
-| Cells added | 1,500 or fewer | 551 | release-1.1-3 |
-| Nets rerouted | 3,500 or fewer | 2,657 | release-1.1-3 |
-| Setup slack, every corner and mode | 0 or more | +4.4 ps (func, SS) | release-1.1-3 |
-| Hold slack, every corner and mode | 0 or more | +1.8 ps (FF) | release-1.1-3 |
-| DRC | no judged marker | 0 judged | release-1.1-3 |
+| Cells of release 1.0.1 moved | none | 0 (10 removed, as listed) | release-1.1-4 |
+| Pins, pin order and outline | unchanged | unchanged | release-1.1-4 |
+| Cells added | 1,500 or fewer | 551 | release-1.1-4 |
+| Nets rerouted | 3,500 or fewer | 2,657 | release-1.1-4 |
+| Setup slack, every corner and mode | 0 or more | +4.4 ps (func, SS) | release-1.1-4 |
+| Hold slack, every corner and mode | 0 or more | +1.8 ps (FF) | release-1.1-4 |
+| DRC | no judged marker | 0 judged | release-1.1-4 |
 
-The project's own checks of the ECO block (pin alignment, pin orders, cell
-check, scan shift through all ten chains, four-state on the patched RTL,
-its synthesis and the final netlist, flat timing at both corners, hand-off
-views, idle against full-load power at 4.84%) passed in run
-release-1.1-3. Still open: `make signoff` from a clean checkout,
-which release 1.1 needs, has not been run; two mutants survive the bench
-(run release-1.1-3, section 5) and have no test yet; the open items stand
-in `signoff/pending`. Release 1.0.1 below remains the signed-off design,
-and its hand-off views are the ones delivered.
+The worst paths through the changed logic, before and after, are in
+`runs/release-1.1-4.rst` (section 5, `make eco-paths`): the worst setup
+path after the ECO is the unchanged loop's `freq` register (+4.4 ps, +0.95
+ps before), and every group of the new logic has 200 ps or more of setup
+slack.
+
+The project's own checks of release 1.0.1 passed in make signoff (run
+release-1.1-4). Those of the ECO block ran as `make eco-own-checks` on the
+same databases after make signoff was ended (run release-1.1-4, section
+6); at this commit pin alignment, pin orders, the cell check and flat
+timing (setup +4.4 ps, hold +0.3 ps at FF, skew 95.8 ps across the block)
+had passed, and the rest were running.
+
+Still open: one `make signoff` that passes end to end from a clean clone
+of a commit with the record row in place has not been run; the ECO's
+`signoff run --release` has not been run; mutants 93 and 102 survive the
+bench (design review, section 2, findings M1 and M2: neither reaches a port
+of the block); flat hold at FF is +0.3 ps on the ECO block (release 1.0.1:
++2.6 ps).
 
 ## Release 1.0.1
 
