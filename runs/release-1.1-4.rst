@@ -36,11 +36,12 @@ block build         08:00       84 min      detailed route 3,395 s; ECO: 118 swa
                                             0.9 ps, hold WNS 2.8 ps
 block sign-off      09:24       60 min      SIGNOFF PASS (beside the ECO's build)
 hand-off            10:24       10 min      23 views in build/handoff
-own checks          10:34       72 min      all eleven pass; idle power's gate-level bench took
+own checks          10:34       130 min     all eleven pass; idle power's gate-level bench took
                                             60 min to compile on one core
 ECO build           09:24       109 min     2,741 nets routed, 4 same-net markers, 164 SLVT swaps
 ECO sign-off        11:13       32 min      30 checks pass, record fails (section 3)
-ECO own checks      12:15       running     make eco-own-checks from commit ee95149 (section 6)
+ECO own checks      12:15       93 min      all eleven pass, make eco-own-checks from commit
+                                            ee95149 (section 6); idle power's compile 784 s
 =================== =========== =========== =====================================================
 
 2. The rebuilt databases
@@ -193,13 +194,21 @@ netlist; its record check alone had failed)::
 
     make eco-own-checks POWER_CPU=7-14 FLAT_CPUS=7 SCAN_CPUS=8 PIN_ORDERS_CPUS=9 HANDOFF_CPUS=10-11
 
-At the time of this record's first commit (13:10), pin alignment, pin
-orders, the cell check and flat timing had passed, and idle power had
-compiled its bench in 784 s and was measuring; scan shift, four-state,
-the hand-off and the views check had not yet run. Flat timing read setup
-+4.4 ps at SS (``freq[6]`` D), hold +0.3 ps at FF (``fint[26]`` SI), 95.8
-ps of skew across the block and 49.3 ps in the worst tile, as in run
-release-1.1-3.
+All eleven passed (``build/eco/own_checks.txt``)::
+
+    eco-own-checks passed: check-pin-alignment pin-orders-check check-cells flat-timing idle-power scan-shift-top four-state-rtl four-state-netlist four-state-final handoff check-views
+    POWER PASS idle 13.999 mW is 4.84% of full load 289.352 mW (limit 15.0%)
+    check_views: rx_timing_tile PASS, 0 of 249 checks failed
+    check_views: rx_timing PASS, 0 of 215 checks failed
+
+Flat timing read setup +4.4 ps at SS (``freq[6]`` D), hold +0.3 ps at FF
+(``fint[26]`` SI), 95.8 ps of skew across the block and 49.3 ps in the
+worst tile, as in run release-1.1-3. Scan shift passed all ten chains,
+chain 8 at 823 flip-flops with 7,321 bits compared. The hand-off wrote 23
+views of the ECO block and release 1.0.1's tile into ``build/eco/handoff``,
+and the views check passed at both levels. Idle power's gate-level bench
+compiled in 784 s on eight cores (3,619 s on one core for release 1.0.1's
+in make signoff).
 
 7. Not run or open
 ==================

@@ -107,12 +107,16 @@ path after the ECO is the unchanged loop's `freq` register (+4.4 ps, +0.95
 ps before), and every group of the new logic has 200 ps or more of setup
 slack.
 
-The project's own checks of release 1.0.1 passed in make signoff (run
-release-1.1-4). Those of the ECO block ran as `make eco-own-checks` on the
+The project's own checks of release 1.0.1 passed in make signoff, and all
+eleven own checks of the ECO block passed as `make eco-own-checks` on the
 same databases after make signoff was ended (run release-1.1-4, section
-6); at this commit pin alignment, pin orders, the cell check and flat
-timing (setup +4.4 ps, hold +0.3 ps at FF, skew 95.8 ps across the block)
-had passed, and the rest were running.
+6): pin alignment, pin orders, the cell check, flat timing (setup +4.4 ps,
+hold +0.3 ps at FF, skew 95.8 ps across the block and 49.3 ps in the worst
+tile), idle power (4.84% of full load), scan shift through all ten chains,
+four-state on the patched RTL, its synthesis and the final netlist, the
+hand-off views and their check. The views of release 1.1 are those that
+`make eco-own-checks` writes into `build/eco/handoff` (23 views: the ECO
+block's and release 1.0.1's tile).
 
 Still open: one `make signoff` that passes end to end from a clean clone
 of a commit with the record row in place has not been run; the ECO's
@@ -177,7 +181,9 @@ four-state reset check, and the views against the netlists. It takes
 several hours and runs outside CI. The builds follow one another (tile,
 block, ECO), and each sign-off run and own check that the next build does
 not read runs beside it on the cores that the build leaves free
-(`scripts/make_signoff.sh`, whose logs go to `build/make_signoff/`). `make tile-gds`, `make top-gds` and the
+(`scripts/make_signoff.sh`, whose logs go to `build/make_signoff/`). In
+run release-1.1-4 the steps up to the ECO's sign-off took 4 h 23 min on
+this machine. `make tile-gds`, `make top-gds` and the
 targets listed in `flow/tile.mk` and `flow/top.mk` run single stages; each
 stage reruns when the content of its inputs changes.
 
