@@ -26,8 +26,9 @@ at the top), and the other weaknesses are listed in the integration notes
 (section 11). Release 1.1, the frequency limit as an ECO on this block,
 has SIGNOFF PASS at the tile, the block and the ECO configuration on
 databases that `make signoff` rebuilt from a clean clone (run
-release-1.1-4), but make signoff itself stopped on a bookkeeping row and
-has not yet passed end to end (section Release 1.1 below).
+release-1.1-4); make signoff's own run of the ECO configuration failed
+its record check on a pending row left in the commit, so make signoff has
+not yet passed end to end (section Release 1.1 below).
 
 ## Targets and results
 
