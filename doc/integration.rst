@@ -436,16 +436,13 @@ Release 1.0.1 has no open item. Both levels are SIGNOFF PASS in run
 closing-2 and again in the release runs of release 1.0.1
 (``runs/release-1.0.1.rst``), and the project's own checks passed on both,
 flat timing included (92.0 ps of skew across the block, 49.3 ps in the
-worst tile, run closing-2). Release 1.1 has SIGNOFF PASS at the tile,
-the block and the ECO configuration on the databases that ``make signoff``
-rebuilt from a clean clone of commit 733915e (run release-1.1-4): the tile
-and the block in make signoff itself, the ECO configuration in a whole run
-of its own on the same databases once its record row was committed, since
-make signoff's run of it failed its record check on a pending row left for
-that record. The ECO block's hand-off views are written by ``make
-eco-own-checks`` into ``build/eco/handoff`` and checked there. One make
-signoff that passes end to end is still to be run. The
-weaknesses that integration should know are listed in the next table.
+worst tile, run closing-2). Release 1.1 (commit 9e250f1) is SIGNOFF PASS
+at the tile, the block and the ECO configuration in one ``make signoff``
+from a clean clone of that commit (run release-1.1-5), and the project's own
+checks passed on both releases in that run. The ECO block's hand-off views
+are written by ``make eco-own-checks`` into ``build/eco/handoff`` and
+checked there. The weaknesses that integration should know are listed in
+the next table.
 
 ============================ ==============================================
 Item                         State
@@ -467,5 +464,5 @@ release 1.1                  on the final ECO database sign-off's timing
                              reads setup +4.4 ps at SS and hold +1.8 ps at
                              FF, 1 ps less hold than release 1.0.1, and
                              flat timing +0.3 ps of hold at FF (run
-                             release-1.1-4)
+                             release-1.1-5)
 ============================ ==============================================

@@ -73,4 +73,7 @@ release-     make        +4.4      0         +1.8      0          0      strip, 
 1.1-4        signoff                                                     ECO cells    and block PASS, same netlists; ECO record
                                                                                       failed on a pending row; row committed,
                                                                                       ECO configuration whole: SIGNOFF PASS
+release-     make        +4.4      0         +1.8      0          0      strip, 551   make signoff, clean clone of 9e250f1: tile,
+1.1-5        signoff                                                     ECO cells    block and ECO SIGNOFF PASS, own checks of
+                                                                                      both releases pass; release 1.1 signed off
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================

@@ -23,12 +23,11 @@ at both levels (`runs/release-1.0.1.rst`). The RTL was frozen at commit
 c8abc20 and changed once since, with its reason (specification section
 11). Slack is thin at both levels (setup +1.47 ps in the tile and +0.95 ps
 at the top), and the other weaknesses are listed in the integration notes
-(section 11). Release 1.1, the frequency limit as an ECO on this block,
-has SIGNOFF PASS at the tile, the block and the ECO configuration on
-databases that `make signoff` rebuilt from a clean clone (run
-release-1.1-4); make signoff's own run of the ECO configuration failed
-its record check on a pending row left in the commit, so make signoff has
-not yet passed end to end (section Release 1.1 below).
+(section 11). Release 1.1 (commit 9e250f1), the frequency limit as an
+ECO on this block, is signed off too: run release-1.1-5, `make signoff` on
+a clean clone of that commit, rebuilt release 1.0.1 and the ECO block and
+gave SIGNOFF PASS at the tile, the block and the ECO configuration, with
+every own check passing on both (section Release 1.1 below).
 
 ## Targets and results
 
@@ -71,60 +70,56 @@ frequency word is now registered once more after the limit, so `freq_word`
 follows the loop one cycle later than in release 1.0.1 (interface section
 2.2).
 
-**Release 1.1 is signed off on rebuilt databases, but not yet by one
-passing `make signoff`.** Run release-1.1-4 was `make signoff` on a clean
-clone of commit 733915e with an empty build folder: it rebuilt release
-1.0.1 (netlists equal to run release-1.0.1's) and the ECO block (netlist
-equal to run release-1.1-3's), and gave SIGNOFF PASS for the tile and the
-block. The ECO configuration's run in it wrote the configuration's row of
-`runs/signoff.csv` (`--record`) and passed 30 checks, but failed its record
-check on a pending row that the same commit still held for the missing
-record, so make signoff exited 1. With the row committed and the pending
-list removed (commit 2e383fc), the ECO configuration run whole on the same
-databases gave:
+**Release 1.1 is commit 9e250f1, and it is signed off.** Run
+release-1.1-5 was `make signoff` on a clean clone of that commit with an
+empty build folder. It rebuilt release 1.0.1 (netlists equal to run
+release-1.0.1's) and the ECO block (netlist equal to run release-1.1-3's),
+ran sign-off on all three, and ran every own check on release 1.0.1 and
+on the ECO block. It ended with exit status 0, and its sign-off runs read:
 
+    SIGNOFF PASS rx_timing_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS rx_timing: 31 passed; not applicable: frozen, antenna, rebuilt
     SIGNOFF PASS rx_timing-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 The function was reviewed before its RTL (design review, section 3), and
 the bench (12 runs), coverage (100% of lines and branches) and mutants (30
-of 30, 18 of 20) pass on the patched RTL in that run. The bench measures
-9,027 cycles of recovery with the anti-windup and 10,080 without it. The
-ECO's own targets read as follows in run release-1.1-4 (both sign-off runs
-of the ECO configuration gave the same figures).
+of 30, 18 of 20) pass on the patched RTL in the ECO's sign-off. The bench
+measures 9,027 cycles of recovery with the anti-windup and 10,080 without
+it. The ECO's own targets read as follows in run release-1.1-5.
 
 | ECO target | Bound | Measured | Run |
 |---|---|---|---|
-| Cells of release 1.0.1 moved | none | 0 (10 removed, as listed) | release-1.1-4 |
-| Pins, pin order and outline | unchanged | unchanged | release-1.1-4 |
-| Cells added | 1,500 or fewer | 551 | release-1.1-4 |
-| Nets rerouted | 3,500 or fewer | 2,657 | release-1.1-4 |
-| Setup slack, every corner and mode | 0 or more | +4.4 ps (func, SS) | release-1.1-4 |
-| Hold slack, every corner and mode | 0 or more | +1.8 ps (FF) | release-1.1-4 |
-| DRC | no judged marker | 0 judged | release-1.1-4 |
+| Cells of release 1.0.1 moved | none | 0 (10 removed, as listed) | release-1.1-5 |
+| Pins, pin order and outline | unchanged | unchanged | release-1.1-5 |
+| Cells added | 1,500 or fewer | 551 | release-1.1-5 |
+| Nets rerouted | 3,500 or fewer | 2,657 | release-1.1-5 |
+| Setup slack, every corner and mode | 0 or more | +4.4 ps (func, SS) | release-1.1-5 |
+| Hold slack, every corner and mode | 0 or more | +1.8 ps (FF) | release-1.1-5 |
+| DRC | no judged marker | 0 judged | release-1.1-5 |
 
 The worst paths through the changed logic, before and after, are in
-`runs/release-1.1-4.rst` (section 5, `make eco-paths`): the worst setup
+`runs/release-1.1-5.rst` (section 4, `make eco-paths`): the worst setup
 path after the ECO is the unchanged loop's `freq` register (+4.4 ps, +0.95
 ps before), and every group of the new logic has 200 ps or more of setup
 slack.
 
-The project's own checks of release 1.0.1 passed in make signoff, and all
-eleven own checks of the ECO block passed as `make eco-own-checks` on the
-same databases after make signoff was ended (run release-1.1-4, section
-6): pin alignment, pin orders, the cell check, flat timing (setup +4.4 ps,
-hold +0.3 ps at FF, skew 95.8 ps across the block and 49.3 ps in the worst
-tile), idle power (4.84% of full load), scan shift through all ten chains,
-four-state on the patched RTL, its synthesis and the final netlist, the
-hand-off views and their check. The views of release 1.1 are those that
-`make eco-own-checks` writes into `build/eco/handoff` (23 views: the ECO
-block's and release 1.0.1's tile).
+The project's own checks passed on both releases in that run. On the ECO
+block all eleven passed: pin alignment, pin orders, the cell check, flat
+timing (setup +4.4 ps, hold +0.3 ps at FF, skew 95.8 ps across the block
+and 49.3 ps in the worst tile), idle power (4.84% of full load), scan
+shift through all ten chains, four-state on the patched RTL, its synthesis
+and the final netlist, the hand-off views and their check. The views of
+release 1.1 are those that `make eco-own-checks` writes into
+`build/eco/handoff` (23 views: the ECO block's and release 1.0.1's tile).
 
-Still open: one `make signoff` that passes end to end from a clean clone
-of a commit with the record row in place has not been run; the ECO's
-`signoff run --release` has not been run; mutants 93 and 102 survive the
-bench (design review, section 2, findings M1 and M2: neither reaches a port
-of the block); flat hold at FF is +0.3 ps on the ECO block (release 1.0.1:
-+2.6 ps).
+Still open, none of them a sign-off item: mutants 93 and 102 survive the
+bench (design review, section 2, findings M1 and M2: neither reaches a
+port of the block); flat hold at FF is +0.3 ps on the ECO block (release
+1.0.1: +2.6 ps). The four same-net markers that the router's checker
+leaves on one clock net lie inside one merged shape of the GDS
+(`runs/release-1.1-5.rst`, section 6). The ECO configuration also passed
+with the release bars on the same databases (`signoff run --release`,
+section 7).
 
 ## Release 1.0.1
 
@@ -183,8 +178,8 @@ several hours and runs outside CI. The builds follow one another (tile,
 block, ECO), and each sign-off run and own check that the next build does
 not read runs beside it on the cores that the build leaves free
 (`scripts/make_signoff.sh`, whose logs go to `build/make_signoff/`). In
-run release-1.1-4 the steps up to the ECO's sign-off took 4 h 23 min on
-this machine. `make tile-gds`, `make top-gds` and the
+run release-1.1-5 it took 6 h 8 min on this machine, 4 h 27 min of it up
+to the ECO's sign-off. `make tile-gds`, `make top-gds` and the
 targets listed in `flow/tile.mk` and `flow/top.mk` run single stages; each
 stage reruns when the content of its inputs changes.
 
