@@ -13,7 +13,6 @@ all: test
 
 include flow/tile.mk
 include flow/top.mk
-include flow/eco.mk
 include $(sort $(wildcard scripts/*.mk))
 
 # -----------------------------------------------------------------------------
@@ -52,11 +51,9 @@ test: model-test cases-check function four-state-rtl four-state-fails check-view
 # -----------------------------------------------------------------------------
 # Each level is built to GDS and signed off, the tile first, since the top
 # reads its views and its sign-off run. The top is built by a make of its
-# own, which then finds the tile's final views. Release 1.1 is the ECO on
-# the top's routed database, signed off after it. The project's own checks
-# run on release 1.0.1 and on the ECO block, whose hand-off views go to
-# build/eco/handoff, and every failure is reported at the end.
-.PHONY: signoff signoff-tile signoff-top signoff-eco own-checks
+# own, which then finds the tile's final views. The project's own checks
+# follow, and every failure is reported at the end.
+.PHONY: signoff signoff-tile signoff-top own-checks
 
 signoff-tile:
 	$(MAKE) tile-gds tile-views
@@ -65,10 +62,6 @@ signoff-tile:
 signoff-top:
 	$(MAKE) top-gds top-bumps
 	$(SIGNOFF) run signoff/rx_timing.toml
-
-signoff-eco:
-	$(MAKE) eco
-	$(SIGNOFF) run signoff/rx_timing_eco.toml
 
 OWN_CHECKS ?= check-floorplan top-check check-pin-alignment pin-orders-check check-cells flat-timing idle-power \
               scan-shift-tile scan-shift-top four-state check-views

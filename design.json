@@ -36,8 +36,8 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=lock",
-      "+test=cases +cases=phase_sweep,wrap_up,wrap_down,bursts,freeze_and_gains,saturation",
+      "+test=lock +limit",
+      "+test=cases +cases=phase_sweep,wrap_up,wrap_down,bursts,freeze_and_gains,saturation,limit_mid,limit_zero,limit_top",
       "+test=bursts",
       "+test=core_reset",
       "+test=mgmt_reset",

@@ -232,6 +232,57 @@ def case_saturation(rng):
     return config, stimulus
 
 
+# ----------------------------------------------------------------------------
+# Cases of the frequency limit
+# ----------------------------------------------------------------------------
+
+# A weak proportional and a strong integral term let the frequency word lag
+# the accumulator, so that limited updates are both held and taken.
+LIMIT_GAINS = gains(2, 16, 14, 13)
+
+
+def swing_direction(k, period=40):
+    # the accumulator swings up, back, down and back
+    return (1, -1, -1, 1)[(k // period) % 4]
+
+
+def case_limit_mid(rng):
+    config = [(model.ADDR_FREQ_LIMIT, 0),
+              (model.ADDR_GAINS, LIMIT_GAINS),
+              (model.ADDR_FREQ_LIMIT, 0x5A5A0155)]
+    stimulus = []
+    for k in range(230):
+        mask = ALL_TILES
+        if 96 <= k < 104:
+            mask = 0
+        elif k in (106, 107):
+            mask = (0x00FF, 0xFFFE)[k - 106]
+        stimulus.append((1, random_samples(rng), mask,
+                         mixed_bins(rng, swing_direction(k) * 3000, mask)))
+    return config, stimulus
+
+
+def case_limit_zero(rng):
+    config = [(model.ADDR_GAINS, LIMIT_GAINS),
+              (model.ADDR_FREQ_LIMIT, 0xFFFF0000)]
+    stimulus = []
+    for k in range(160):
+        stimulus.append((1, random_samples(rng), ALL_TILES,
+                         bins_for(rng, swing_direction(k) * 3000)))
+    return config, stimulus
+
+
+def case_limit_top(rng):
+    # 0x7FFF limits only a word of -32768
+    config = [(model.ADDR_GAINS, gains(0, 0, 0, 0)),
+              (model.ADDR_FREQ_LIMIT, 0xABCD7FFF)]
+    stimulus = []
+    for k in range(90):
+        stimulus.append((1, extreme_samples(rng, k // 20 % 5), ALL_TILES,
+                         extreme_bins(rng, k // 30 % 2)))
+    return config, stimulus
+
+
 CASE_BUILDERS = {
     "phase_sweep": case_phase_sweep,
     "wrap_up": case_wrap_up,
@@ -239,7 +290,17 @@ CASE_BUILDERS = {
     "bursts": case_bursts,
     "freeze_and_gains": case_freeze_and_gains,
     "saturation": case_saturation,
+    "limit_mid": case_limit_mid,
+    "limit_zero": case_limit_zero,
+    "limit_top": case_limit_top,
 }
+
+
+def final_reads(config):
+    """Cases that write FREQ_LIMIT read it back after the stimulus too."""
+    if any(address == model.ADDR_FREQ_LIMIT for address, _ in config):
+        return model.REGISTER_COUNT
+    return model.ADDR_FREQ_LIMIT
 
 
 # ----------------------------------------------------------------------------
@@ -278,6 +339,12 @@ def coverage(stimulus, result):
     count["freeze"] = final[model.ADDR_CONTROL] & 1
     count["freq_range"] = (min(result["freq"]), max(result["freq"]))
     count["acc_range"] = (min(result["phase"]), max(result["phase"]))
+    count["limit"] = final.get(model.ADDR_FREQ_LIMIT, model.FREQ_LIMIT_RESET)
+    count["limited"] = {}
+    for high, low, held, update in result["limits"]:
+        if update and (high or low):
+            kind = ("high" if high else "low", "held" if held else "taken")
+            count["limited"][kind] = count["limited"].get(kind, 0) + 1
     return count
 
 
@@ -311,6 +378,19 @@ def check_goals(name, stimulus, count):
         goals.append(("frozen frequency word", count["freq_range"] == (0, 0)))
         goals.append(("STATUS.MISMATCH under FREEZE",
                       mismatch and count["freeze"]))
+    if name.startswith("limit_"):
+        limit = count["limit"]
+        low, high = count["freq_range"]
+        goals.append(("word within the limit", -limit <= low and high <= limit))
+        goals.append(("STATUS.LIMITED at the end", count["status"] >> 2 & 1))
+    if name in ("limit_mid", "limit_zero"):
+        goals.append(("word at +L and -L", (low, high) == (-limit, limit)))
+        goals.append(("limited updates held and taken on both sides",
+                      len(count["limited"]) == 4))
+    if name == "limit_top":
+        goals.append(("word at -0x7FFF and +0x7FFF", (low, high) == (-limit, limit)))
+        goals.append(("held update at -0x8000",
+                      count["limited"].get(("low", "held"), 0) > 0))
     if name == "saturation":
         goals.append(("frequency word at both limits",
                       count["freq_range"] == (-32768, 32767)))
@@ -389,7 +469,7 @@ def generate(target):
     for index, (name, builder) in enumerate(CASE_BUILDERS.items()):
         rng = random.Random(SEED + index)
         config, stimulus = builder(rng)
-        result = model.run_case(config, stimulus)
+        result = model.run_case(config, stimulus, final_reads(config))
         count = coverage(stimulus, result)
         folder = os.path.join(target, name)
         write_case(folder, config, stimulus, result)
@@ -402,6 +482,10 @@ def generate(target):
               f"wraps +{count['positive_wraps']} -{count['negative_wraps']} "
               f"freq {count['freq_range'][0]}..{count['freq_range'][1]} "
               f"masks {len(count['partial'])} status {count['status']}")
+        if count["limited"]:
+            print(f"{'':18s} limit 0x{count['limit']:04X} limited updates " +
+                  " ".join(f"{side} {kind} {number}" for (side, kind), number
+                           in sorted(count["limited"].items())))
         for label in check_goals(name, stimulus, count):
             missed.append(f"{name}: {label}")
     print(f"{'total':18s} {'':11s} {total:8d} bytes")

@@ -25,12 +25,15 @@ ADDR_FREQ = 0x05
 ADDR_SLIP_COUNT = 0x06
 ADDR_INTEG = 0x07
 ADDR_FREQ_INTEG = 0x08
-REGISTER_COUNT = 9
-WRITABLE = (ADDR_CONTROL, ADDR_GAINS, ADDR_PHASE)
+ADDR_FREQ_LIMIT = 0x09
+REGISTER_COUNT = 10
+WRITABLE = (ADDR_CONTROL, ADDR_GAINS, ADDR_PHASE, ADDR_FREQ_LIMIT)
 
 ID_VALUE = 0x52540000 | (P << 8) | E
 GAINS_RESET = 0x180C0201
 GAINS_MASK = 0x1F1F1F0F
+FREQ_LIMIT_RESET = 0x8000
+FREQ_LIMIT_MASK = 0xFFFF
 
 OP_WRITE = 0x1
 OP_READ = 0x2
@@ -163,12 +166,15 @@ class LoopCore:
         self.acc = 0
         self.fint = 0
         self.freq = 0
+        self.freq_word = 0
         self.freeze = 0
         self.gains = GAINS_RESET
         self.positive_wraps = 0
         self.negative_wraps = 0
         self.updating = 0
         self.mismatch = 0
+        self.freq_limit = FREQ_LIMIT_RESET
+        self.limited = 0
 
         # error sums and masks on their way to the loop stage
         self.error_pipe = deque([(0, 0)] * LOOP_STAGE, maxlen=LOOP_STAGE)
@@ -182,6 +188,22 @@ class LoopCore:
     def frequency_word(self, acc, fint, kfp, kfi):
         return saturate(-(asr(acc, kfp) + asr(fint, kfi)), 16)
 
+    # frequency limit, from the registers before the edge
+    def limit_flags(self):
+        return self.freq > self.freq_limit, self.freq < -self.freq_limit
+
+    def clipped_word(self):
+        high, low = self.limit_flags()
+        if high:
+            return self.freq_limit
+        if low:
+            return -self.freq_limit
+        return self.freq
+
+    def hold(self):
+        high, low = self.limit_flags()
+        return (high and self.acc < 0) or (low and self.acc > 0)
+
     # register reads
     def read_register(self, address):
         if address == ADDR_ID:
@@ -193,15 +215,17 @@ class LoopCore:
         if address == ADDR_PHASE:
             return to_unsigned(self.acc, 32)
         if address == ADDR_STATUS:
-            return self.updating | self.mismatch << 1
+            return self.updating | self.mismatch << 1 | self.limited << 2
         if address == ADDR_FREQ:
-            return to_unsigned(self.freq, 32)
+            return to_unsigned(self.freq_word, 32)
         if address == ADDR_SLIP_COUNT:
             return self.positive_wraps | self.negative_wraps << 16
         if address == ADDR_INTEG:
             return to_unsigned(self.integ, 32)
         if address == ADDR_FREQ_INTEG:
             return to_unsigned(self.fint >> 8, 32)
+        if address == ADDR_FREQ_LIMIT:
+            return self.freq_limit
         return None
 
     def respond(self, opcode, tag, address, data):
@@ -252,12 +276,18 @@ class LoopCore:
         fint = self.fint
         freq = self.freq
         if self.update_pipe[0]:
-            fint = saturate(self.fint + self.acc, 40)
+            if not self.hold():
+                fint = saturate(self.fint + self.acc, 40)
             freq = self.frequency_word(self.acc, self.fint, kfp, kfi)
+
+        # port word, loaded at every edge with the limit before the edge
+        freq_word = self.clipped_word()
 
         freeze = self.freeze
         gains = self.gains
+        freq_limit = self.freq_limit
         mismatch = self.mismatch | mismatched
+        limited = self.limited or any(self.limit_flags())
 
         # register writes override the loop at their execution edge
         if request is not None and request[0] == OP_WRITE:
@@ -271,6 +301,7 @@ class LoopCore:
                     positive_wraps = 0
                     negative_wraps = 0
                     mismatch = 0
+                    limited = 0
             elif address == ADDR_GAINS:
                 gains = data & GAINS_MASK
             elif address == ADDR_PHASE:
@@ -278,18 +309,23 @@ class LoopCore:
                 acc = wrap(data, 24)
                 positive_wraps = self.positive_wraps
                 negative_wraps = self.negative_wraps
+            elif address == ADDR_FREQ_LIMIT:
+                freq_limit = data & FREQ_LIMIT_MASK
 
         self.integ = integ
         self.step = step
         self.acc = acc
         self.fint = fint
         self.freq = freq
+        self.freq_word = freq_word
         self.freeze = freeze
         self.gains = gains
+        self.freq_limit = freq_limit
         self.positive_wraps = positive_wraps
         self.negative_wraps = negative_wraps
         self.updating = int(update)
         self.mismatch = int(mismatch)
+        self.limited = int(limited)
         self.error_pipe.append((error, valid_mask))
         self.update_pipe.append(int(update))
         return response
@@ -348,7 +384,7 @@ class RxTiming:
         self.samples.append((valid, data))
         self.phases.append(self.loop.acc)
         return (self.out_valid, [list(lane) for lane in self.out],
-                self.loop.freq, self.loop.acc, response)
+                self.loop.freq_word, self.loop.acc, response)
 
 
 # ----------------------------------------------------------------------------
@@ -360,15 +396,17 @@ IDLE_BINS = [[0] * TILES for _ in BINS]
 DRAIN = 16
 
 
-def run_case(config, stimulus):
+def run_case(config, stimulus, final_reads=ADDR_FREQ_LIMIT):
     """Expected results of one directed case.
 
     config is a list of (address, data) writes applied before t0.
     stimulus is a list of (adc_valid, adc, bin_valid, bins) for edges
     t0, t0+1, ..., with bin_valid the 16-bit mask of the port. Returns a
     dict with per-cycle lists out, freq and phase (each entry the value
-    just after edge t0+k+9), the final reads, and acc, the accumulator
-    just before edge t0+k.
+    just after edge t0+k+9), the final reads of addresses 0 to
+    final_reads-1, acc, the accumulator just before edge t0+k, and limits,
+    the flags (high, low, hold, update) of the frequency stage at edge
+    t0+k.
     """
     block = RxTiming()
     for address, data in config:
@@ -380,11 +418,15 @@ def run_case(config, stimulus):
     freqs = []
     phases = []
     trace = [block.loop.acc]
+    limits = []
     for k in range(len(stimulus) + OUTPUT_LATENCY + DRAIN):
         if k < len(stimulus):
             adc_valid, adc, bin_valid, bins = stimulus[k]
         else:
             adc_valid, adc, bin_valid, bins = 0, IDLE_ADC, 0, IDLE_BINS
+        high, low = block.loop.limit_flags()
+        limits.append((high, low, block.loop.hold(),
+                       bool(block.loop.update_pipe[0])))
         out_valid, out, freq, acc, _ = block.clock(adc_valid, adc,
                                                    bin_valid, bins)
         trace.append(acc)
@@ -394,9 +436,9 @@ def run_case(config, stimulus):
             phases.append(acc)
 
     reads = []
-    for address in range(REGISTER_COUNT):
+    for address in range(final_reads):
         response = block.clock(0, IDLE_ADC, 0, IDLE_BINS,
                                (OP_READ, 0, address, 0))[4]
         reads.append((address, response[1]))
     return {"out": outputs, "freq": freqs, "phase": phases, "final": reads,
-            "acc": trace}
+            "acc": trace, "limits": limits}

@@ -235,9 +235,11 @@ def test_loop_edge_timing():
     loop.edge(0, 0, write(model.ADDR_GAINS, 0x03020102))
     history = []
     loop.edge(1000, ALL_TILES)
+    words = []
     for _ in range(10):
         loop.edge(0, 0)
         history.append((loop.integ, loop.step, loop.acc, loop.fint, loop.freq))
+        words.append(loop.freq_word)
     # history[j] is the state after edge j+1 from the bins
     assert history[4] == (0, 0, 0, 0, 0)
     assert history[5][:2] == (1000 >> 1, 1000 >> 2)
@@ -245,6 +247,9 @@ def test_loop_edge_timing():
     assert history[6][2] == 250 and history[6][3] == 0
     assert history[7][3] == 250 and history[7][4] == -(250 >> 2)
     assert history[9] == (500, 0, 250, 250, -62)
+
+    # the port word follows the freq register one edge later
+    assert words == [0] * 8 + [-62, -62]
 
 
 def test_wrap_counters():
@@ -433,7 +438,7 @@ def test_unused_bits_read_zero():
     assert loop.read_register(model.ADDR_PHASE) == 0x007FFFFF
     loop.mismatch, loop.updating = 1, 1
     assert loop.read_register(model.ADDR_STATUS) == 3
-    loop.freq = -1
+    loop.freq_word = -1
     assert loop.read_register(model.ADDR_FREQ) == 0xFFFFFFFF
     loop.fint = 0x12345678FF
     assert loop.read_register(model.ADDR_FREQ_INTEG) == 0x12345678
@@ -482,6 +487,10 @@ def test_requests_that_meet():
     assert responses[6] == (0xA0000007, 0)
     loop, responses = run(8, read(model.ADDR_FREQ))
     assert responses[8] == (0xA0000005, 0) and loop.freq == -4
+    loop, responses = run(9, read(model.ADDR_FREQ))
+    assert responses[9] == (0xA0000005, 0) and loop.freq_word == -4
+    loop, responses = run(10, read(model.ADDR_FREQ))
+    assert responses[10] == (0xA0000005, 0xFFFFFFFC)
     loop, responses = run(8, read(model.ADDR_FREQ_INTEG))
     assert responses[8][1] == 0 and loop.fint == 4096
 
@@ -515,10 +524,14 @@ def test_register_file():
     loop.edge(0, 0, write(model.ADDR_PHASE, 0x00400000))
     assert loop.edge(0, 0, read(model.ADDR_PHASE))[1] == 0x00400000
 
-    for address in (0x00, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09, 0xFF):
+    assert loop.edge(0, 0, write(model.ADDR_FREQ_LIMIT, 0xFFFF1234, 4)) == \
+        (0x90000409, 0xFFFF1234)
+    assert loop.edge(0, 0, read(model.ADDR_FREQ_LIMIT)) == (0xA0000009, 0x1234)
+
+    for address in (0x00, 0x04, 0x05, 0x06, 0x07, 0x08, 0x0A, 0xFF):
         assert loop.edge(0, 0, write(address, 0x12345678, 3)) == \
             (0xF0000300 | address, 0), address
-    for address in (0x09, 0x10, 0xFF):
+    for address in (0x0A, 0x10, 0xFF):
         assert loop.edge(0, 0, read(address, 1)) == (0xF0000100 | address, 0)
     for opcode in (0x0, 0x3, 0x9, 0xF):
         assert loop.edge(0, 0, (opcode, 2, 0x01, 0)) == (0xF0000201, 0)
@@ -571,6 +584,269 @@ def test_block_latency():
     assert valid == [0] * 9 + [1, 0, 0]
 
 
+def test_frequency_word_latency():
+    # bins at edge 0 reach freq after edge 8 and freq_word after edge 9
+    bins = [[0] * model.TILES for _ in model.BINS]
+    bins[model.BINS.index("xa_q")] = [100] * model.TILES
+    bins[model.BINS.index("xb_i")] = [64] * model.TILES
+    block = RxTiming()
+    block.clock(0, IDLE_ADC, 0, IDLE_BINS, write(model.ADDR_GAINS, 0x03020000))
+    block.clock(0, IDLE_ADC, 0, IDLE_BINS, write(model.ADDR_PHASE, 1 << 20))
+    freqs, words, reads = [], [], []
+    for k in range(12):
+        request = read(model.ADDR_FREQ) if k >= 7 else None
+        result = block.clock(0, IDLE_ADC, ALL_TILES if k == 0 else 0,
+                             bins if k == 0 else IDLE_BINS, request)
+        freqs.append(block.loop.freq)
+        words.append(result[2])
+        if request:
+            reads.append(model.wrap(result[4][1], 32))
+    first = freqs[8]
+    assert first != freqs[7] and freqs[7] == freqs[0]
+    assert words[:9] == [freqs[0]] * 9 and words[9] == first
+    # a FREQ read returns the port word before its edge
+    assert reads == [words[6], words[7], words[8], words[9], words[10]]
+    assert reads[2] != reads[3]
+
+    # a core reset clears the port word
+    assert block.loop.freq_word != 0
+    block.reset()
+    assert block.loop.freq_word == 0
+    assert block.loop.read_register(model.ADDR_FREQ) == 0
+
+
+# ----------------------------------------------------------------------------
+# Frequency limit
+# ----------------------------------------------------------------------------
+
+def limited_loop(freq, acc, fint=0, limit=model.FREQ_LIMIT_RESET):
+    loop = LoopCore()
+    loop.freq, loop.acc, loop.fint, loop.freq_limit = freq, acc, fint, limit
+    return loop
+
+
+def frequency_edge(loop, request=None):
+    # an edge at which the frequency stage updates, with no step pending
+    loop.update_pipe[0] = 1
+    loop.step = 0
+    return loop.edge(0, 0, request)
+
+
+def clip(value, limit):
+    return max(-limit, min(limit, value))
+
+
+def test_limit_register():
+    loop = LoopCore()
+    assert loop.edge(0, 0, read(model.ADDR_FREQ_LIMIT, 9)) == (0xA0000909, 0x8000)
+    assert loop.read_register(model.ADDR_STATUS) == 0
+    assert loop.edge(0, 0, write(model.ADDR_FREQ_LIMIT, 0xA5A50155)) == \
+        (0x90000009, 0xA5A50155)
+    assert loop.read_register(model.ADDR_FREQ_LIMIT) == 0x0155
+    loop.edge(0, 0, write(model.ADDR_CONTROL, 6))
+    assert loop.read_register(model.ADDR_FREQ_LIMIT) == 0x0155
+
+    # a core reset restores 0x8000 and clears LIMITED
+    block = RxTiming()
+    block.clock(0, IDLE_ADC, 0, IDLE_BINS, write(model.ADDR_FREQ_LIMIT, 3))
+    block.loop.freq = 40
+    block.clock(0, IDLE_ADC, 0, IDLE_BINS)
+    assert block.loop.read_register(model.ADDR_STATUS) == 4
+    assert block.loop.freq_word == 3
+    block.reset()
+    assert block.loop.read_register(model.ADDR_FREQ_LIMIT) == 0x8000
+    assert block.loop.read_register(model.ADDR_STATUS) == 0
+    assert block.loop.freq_word == 0
+
+
+def test_limit_clip():
+    for limit in (0, 1, 0x155, 0x7FFE, 0x7FFF, 0x8000, 0x8001, 0xFFFF):
+        for freq in (-32768, -32767, -limit - 1, -limit, -1, 0, 1, limit,
+                     limit + 1, 32767):
+            freq = model.saturate(freq, 16)
+            loop = limited_loop(freq, 0, limit=limit)
+            loop.freq_word = 12345
+            response = loop.edge(0, 0, read(model.ADDR_FREQ))
+            word = loop.freq_word
+            assert word == clip(freq, limit), (limit, freq, word)
+            assert response[1] == 12345
+            assert loop.read_register(model.ADDR_FREQ) == \
+                model.to_unsigned(word, 32)
+            # LIMITED is set at the same edge exactly when the word is clipped
+            assert loop.limited == int(word != freq), (limit, freq)
+
+
+def test_limit_hold_rule():
+    # (freq, acc, held) at L = 100
+    cases = [(101, -5, True), (101, 5, False), (101, 0, False),
+             (-101, 5, True), (-101, -5, False), (-101, 0, False),
+             (100, -5, False), (-100, 5, False), (32767, -1, True),
+             (-32768, 1, True)]
+    for freq, acc, held in cases:
+        fint = 7 << 24
+        loop = limited_loop(freq, acc, fint, 100)
+        assert loop.hold() == held
+        kfp, kfi = loop.gain_fields()[2:]
+        expected_freq = loop.frequency_word(acc, fint, kfp, kfi)
+        frequency_edge(loop)
+        assert loop.fint == (fint if held else fint + acc), (freq, acc)
+        assert loop.freq == expected_freq
+        assert loop.limited == int(abs(freq) > 100)
+
+    # no update, no step to hold
+    loop = limited_loop(101, 5, 3 << 24, 100)
+    loop.edge(0, 0)
+    assert loop.fint == 3 << 24 and loop.limited == 1
+
+
+def test_limit_zero():
+    for freq, acc, held in ((5, -1, True), (5, 1, False), (-5, 1, True),
+                            (-5, -1, False), (0, 1, False), (0, -1, False)):
+        loop = limited_loop(freq, acc, 0, 0)
+        frequency_edge(loop)
+        assert loop.freq_word == 0
+        assert loop.fint == (0 if held else acc), (freq, acc)
+        assert loop.limited == int(freq != 0)
+
+
+def test_limit_saturated_integrator():
+    top, bottom = (1 << 39) - 1, -(1 << 39)
+    for freq, acc, fint, expected in ((-200, 1000, top - 3, top - 3),
+                                      (200, 1000, top - 3, top),
+                                      (200, -1000, bottom + 3, bottom + 3),
+                                      (-200, -1000, bottom + 3, bottom)):
+        loop = limited_loop(freq, acc, fint, 100)
+        frequency_edge(loop)
+        assert loop.fint == expected, (freq, acc)
+
+
+def test_limit_values_without_effect():
+    # 0x8000 and above never limit; 0x7FFF limits a word of -32768 only
+    def run(limit):
+        rng = random.Random(SEED + 6)
+        loop = LoopCore()
+        loop.edge(0, 0, write(model.ADDR_GAINS, 0))
+        if limit is not None:
+            loop.edge(0, 0, write(model.ADDR_FREQ_LIMIT, limit))
+        history = []
+        for k in range(3000):
+            error = rng.choice((-1, 1)) * rng.randrange(1 << 18) \
+                if k % 400 < 300 else 0
+            loop.edge(error, ALL_TILES)
+            history.append((loop.integ, loop.acc, loop.fint, loop.freq,
+                            loop.freq_word, loop.read_register(model.ADDR_STATUS)))
+        return history
+
+    plain = run(None)
+    assert min(h[3] for h in plain) == -32768 and max(h[3] for h in plain) == 32767
+    assert all(h[5] & 4 == 0 for h in plain)
+    assert all(plain[k][4] == plain[k - 1][3] for k in range(1, len(plain)))
+    for limit in (0x8000, 0x8001, 0xC000, 0xFFFF):
+        assert run(limit) == plain, hex(limit)
+    edge = run(0x7FFF)
+    first = next(k for k, h in enumerate(plain) if h[3] == -32768)
+    assert edge[:first + 1] == plain[:first + 1]
+    assert plain[first + 1][4] == -32768 and edge[first + 1][4] == -32767
+
+
+def test_limit_write_meets_update():
+    # tightening write: the hold and the word at its edge use the old limit
+    fint = 500 << 24
+    loop = limited_loop(-500, 1000, fint)
+    frequency_edge(loop, write(model.ADDR_FREQ_LIMIT, 100))
+    assert loop.fint == fint + 1000 and loop.limited == 0
+    assert loop.freq_word == -500 and loop.freq_limit == 100
+    new_freq = loop.freq
+    assert new_freq < -100
+    frequency_edge(loop)
+    assert loop.fint == fint + 1000 and loop.limited == 1
+    assert loop.freq_word == -100
+
+    # relaxing write: held and clipped by the old limit at its edge
+    loop = limited_loop(-500, 1000, fint, 100)
+    frequency_edge(loop, write(model.ADDR_FREQ_LIMIT, 0x8000))
+    assert loop.fint == fint and loop.freq_word == -100
+    assert loop.limited == 1
+    new_freq = loop.freq
+    loop.edge(0, 0)
+    assert loop.freq_word == new_freq and loop.fint == fint
+
+    # a FREQ read at the edge that loads a new word returns the old one
+    loop = limited_loop(-500, 1000, fint, 100)
+    loop.freq_word = -7
+    response = frequency_edge(loop, read(model.ADDR_FREQ))
+    assert response == (0xA0000005, model.to_unsigned(-7, 32))
+    assert loop.freq_word == -100
+    response = loop.edge(0, 0, read(model.ADDR_FREQ))
+    assert response == (0xA0000005, model.to_unsigned(-100, 32))
+
+    # frozen loop: the new limit reaches the word one edge after its own
+    loop = limited_loop(-500, 1000, fint)
+    loop.freeze, loop.freq_word = 1, -500
+    loop.edge(4096, ALL_TILES, write(model.ADDR_FREQ_LIMIT, 64))
+    assert (loop.freq, loop.freq_word, loop.limited) == (-500, -500, 0)
+    loop.edge(4096, ALL_TILES)
+    assert (loop.freq, loop.freq_word, loop.limited) == (-500, -64, 1)
+    idle_edges(loop, 10)
+    assert (loop.freq, loop.freq_word, loop.fint) == (-500, -64, fint)
+
+    # a write at every phase of a frequency update, against a later write
+    for offset in range(4):
+        loop = limited_loop(-500, 1000, fint)
+        loop.update_pipe[0] = 1 if offset == 0 else 0
+        words = []
+        for edge in range(6):
+            request = write(model.ADDR_FREQ_LIMIT, 200) if edge == offset else None
+            loop.edge(0, 0, request)
+            words.append(loop.freq_word)
+        assert words[offset] == -500, (offset, words)
+        assert words[offset + 1:] == [-200] * (5 - offset), (offset, words)
+
+
+def test_limited_sticky_and_clear():
+    loop = limited_loop(50, 0, 0, 10)
+    loop.edge(0, 0)
+    assert loop.read_register(model.ADDR_STATUS) == 4
+
+    # CLEAR_COUNTERS at a limited edge: 0 after it, 1 after the next
+    loop.edge(0, 0, write(model.ADDR_CONTROL, 4))
+    assert loop.read_register(model.ADDR_STATUS) == 0
+    loop.edge(0, 0)
+    assert loop.read_register(model.ADDR_STATUS) == 4
+
+    # the flag stays after the word leaves the limit, until cleared
+    loop.edge(0, 0, write(model.ADDR_FREQ_LIMIT, 0x8000))
+    idle_edges(loop, 20)
+    assert loop.read_register(model.ADDR_STATUS) == 4
+    loop.edge(0, 0, write(model.ADDR_CONTROL, 4))
+    idle_edges(loop, 20)
+    assert loop.read_register(model.ADDR_STATUS) == 0
+
+    # a write of a new limit sets the flag from the edge after its own
+    loop.edge(0, 0, write(model.ADDR_FREQ_LIMIT, 49))
+    assert loop.limited == 0
+    loop.edge(0, 0)
+    assert loop.limited == 1
+
+
+def test_clear_integrators_over_hold():
+    for acc in (-1000, 1000):
+        loop = limited_loop(300, acc, 5 << 24, 100)
+        frequency_edge(loop, write(model.ADDR_CONTROL, 2))
+        assert loop.fint == 0 and loop.integ == 0, acc
+        assert loop.limited == 1
+
+
+def test_limit_in_closed_loop_cases():
+    import make_cases
+    for name in ("limit_mid", "limit_zero", "limit_top"):
+        rng = random.Random(make_cases.SEED + list(make_cases.CASE_BUILDERS).index(name))
+        config, stimulus = make_cases.CASE_BUILDERS[name](rng)
+        result = model.run_case(config, stimulus, make_cases.final_reads(config))
+        limit = dict(result["final"])[model.ADDR_FREQ_LIMIT]
+        assert all(-limit <= word <= limit for word in result["freq"]), name
+
+
 # ----------------------------------------------------------------------------
 # Runner
 # ----------------------------------------------------------------------------
@@ -616,8 +892,60 @@ def break_step():
     return "step register cut to 24 bits"
 
 
+def break_hold():
+    LoopCore.hold = lambda self: False
+    return "frequency integrator never held at the limit"
+
+
+def break_limit_read():
+    LoopCore.read_register_exact = LoopCore.read_register
+
+    def unlimited_read(self, address):
+        if address == model.ADDR_FREQ:
+            return model.to_unsigned(self.freq, 32)
+        return self.read_register_exact(address)
+
+    LoopCore.read_register = unlimited_read
+    return "FREQ reads the freq register instead of the word at the port"
+
+
+def break_word_latency():
+    edge = LoopCore.edge
+
+    def direct_edge(self, error, valid_mask, request=None):
+        response = edge(self, error, valid_mask, request)
+        self.freq_word = self.clipped_word()
+        return response
+
+    LoopCore.edge = direct_edge
+    return "port word clipped from the new freq register, as in release 1.0.1"
+
+
+def break_word_new_limit():
+    edge = LoopCore.edge
+
+    def early_edge(self, error, valid_mask, request=None):
+        limit = self.freq_limit
+        response = edge(self, error, valid_mask, request)
+        if self.freq_limit != limit:
+            self.freq_word = clip(self.freq_word, self.freq_limit)
+        return response
+
+    LoopCore.edge = early_edge
+    return "a FREQ_LIMIT write limits the word loaded at its own edge"
+
+
+def break_limit_boundary():
+    LoopCore.limit_flags = lambda self: (self.freq >= self.freq_limit,
+                                         self.freq <= -self.freq_limit)
+    return "a word exactly at +L or -L counts as beyond the limit"
+
+
 FAULTS = {"rounding": break_rounding, "mismatch": break_mismatch,
-          "step": break_step}
+          "step": break_step, "hold": break_hold,
+          "limit_read": break_limit_read, "word_latency": break_word_latency,
+          "word_new_limit": break_word_new_limit,
+          "limit_boundary": break_limit_boundary}
 
 
 # ----------------------------------------------------------------------------

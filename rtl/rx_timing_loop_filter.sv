@@ -22,6 +22,7 @@ module rx_timing_loop_filter
   input  logic                             clear_counters,
   input  logic                             phase_write,
   input  logic        [ACC_BITS-1:0]       phase_data,
+  input  logic        [15:0]               freq_limit,
 
   // loop state
   output logic signed [31:0]               integ,
@@ -29,6 +30,8 @@ module rx_timing_loop_filter
   output logic signed [ACC_BITS-1:0]       acc_next,
   output logic        [31:0]               freq_integ,
   output logic signed [15:0]               freq,
+  output logic signed [15:0]               freq_word,
+  output logic                             limited,
   output logic        [15:0]               slip_positive,
   output logic        [15:0]               slip_negative,
   output logic                             updating,
@@ -164,6 +167,11 @@ module rx_timing_loop_filter
   logic        [FREQ_SUM_BITS-1:0] freq_save_carry;
   logic signed [FREQ_SUM_BITS-1:0] freq_negated;
   logic signed [15:0]              freq_saturated;
+  logic signed [16:0]              freq_wide;
+  logic signed [16:0]              limit_wide;
+  logic                            beyond_high;
+  logic                            beyond_low;
+  logic                            hold;
 
   assign fint_sum = FINT_SUM_BITS'(fint) + FINT_SUM_BITS'(acc);
 
@@ -200,7 +208,7 @@ module rx_timing_loop_filter
       fint <= '0;
     end else if (clear_integrators) begin
       fint <= '0;
-    end else if (update_delayed) begin
+    end else if (update_delayed & ~hold) begin
       fint <= fint_saturated;
     end
   end
@@ -212,6 +220,44 @@ module rx_timing_loop_filter
       freq <= '0;
     end else if (update_delayed) begin
       freq <= freq_saturated;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frequency limit
+  // ---------------------------------------------------------------------------
+  // The limit is judged on the freq register, since the new freq has no time
+  // left in its cycle, so the integrator can take one step into the limit.
+  assign freq_wide   = 17'(freq);
+  assign limit_wide  = {1'b0, freq_limit};
+  assign beyond_high = freq_wide > limit_wide;
+  assign beyond_low  = freq_wide < -limit_wide;
+
+  // A negative acc raises the next freq and a positive one lowers it. A zero
+  // acc steps by nothing, so the sign bit alone decides.
+  assign hold = (beyond_high & acc[ACC_BITS-1]) | (beyond_low & ~acc[ACC_BITS-1]);
+
+  // The clipped word is registered, because a comparison in front of the
+  // port leaves no time for the output budget.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      freq_word <= '0;
+    end else if (beyond_high) begin
+      freq_word <= freq_limit;
+    end else if (beyond_low) begin
+      freq_word <= -freq_limit;
+    end else begin
+      freq_word <= freq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      limited <= 1'b0;
+    end else if (clear_counters) begin
+      limited <= 1'b0;
+    end else if (beyond_high | beyond_low) begin
+      limited <= 1'b1;
     end
   end
 

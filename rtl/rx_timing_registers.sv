@@ -30,6 +30,7 @@ module rx_timing_registers
   output logic                       clear_counters,
   output logic                       phase_write,
   output logic [ACC_BITS-1:0]        phase_data,
+  output logic [15:0]                freq_limit,
 
   // loop state
   input  logic signed [31:0]         integ,
@@ -39,7 +40,8 @@ module rx_timing_registers
   input  logic        [15:0]         slip_positive,
   input  logic        [15:0]         slip_negative,
   input  logic                       updating,
-  input  logic                       mismatch
+  input  logic                       mismatch,
+  input  logic                       limited
 );
 
   // ---------------------------------------------------------------------------
@@ -54,6 +56,7 @@ module rx_timing_registers
   localparam logic [7:0]  ADDRESS_SLIP_COUNT = 8'h06;
   localparam logic [7:0]  ADDRESS_INTEG      = 8'h07;
   localparam logic [7:0]  ADDRESS_FREQ_INTEG = 8'h08;
+  localparam logic [7:0]  ADDRESS_FREQ_LIMIT = 8'h09;
 
   localparam logic [3:0]  OPCODE_WRITE       = 4'h1;
   localparam logic [3:0]  OPCODE_READ        = 4'h2;
@@ -66,6 +69,7 @@ module rx_timing_registers
   localparam logic [4:0]  KI_RESET           = 5'd2;
   localparam logic [4:0]  KFP_RESET          = 5'd12;
   localparam logic [4:0]  KFI_RESET          = 5'd24;
+  localparam logic [15:0] FREQ_LIMIT_RESET   = 16'h8000;
 
   // ---------------------------------------------------------------------------
   // Request capture
@@ -126,15 +130,19 @@ module rx_timing_registers
   logic read_done;
   logic write_control;
   logic write_gains;
+  logic write_freq_limit;
 
   assign is_write      = opcode == OPCODE_WRITE;
   assign is_read       = opcode == OPCODE_READ;
-  assign writable      = address == ADDRESS_CONTROL || address == ADDRESS_GAINS || address == ADDRESS_PHASE;
-  assign readable      = address <= ADDRESS_FREQ_INTEG;
+  assign writable      = address == ADDRESS_CONTROL || address == ADDRESS_GAINS || address == ADDRESS_PHASE ||
+                         address == ADDRESS_FREQ_LIMIT;
+  assign readable      = address <= ADDRESS_FREQ_LIMIT;
   assign write_done    = is_write & writable;
   assign read_done     = is_read & readable;
   assign write_control = execute & write_done & address == ADDRESS_CONTROL;
   assign write_gains   = execute & write_done & address == ADDRESS_GAINS;
+
+  assign write_freq_limit = execute & write_done & address == ADDRESS_FREQ_LIMIT;
 
   // ---------------------------------------------------------------------------
   // CONTROL and GAINS
@@ -186,6 +194,17 @@ module rx_timing_registers
   assign phase_data        = data[ACC_BITS-1:0];
 
   // ---------------------------------------------------------------------------
+  // FREQ_LIMIT
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      freq_limit <= FREQ_LIMIT_RESET;
+    end else if (write_freq_limit) begin
+      freq_limit <= data[15:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Read values, sampled before the execution edge
   // ---------------------------------------------------------------------------
   logic [31:0] read_value;
@@ -196,11 +215,12 @@ module rx_timing_registers
       ADDRESS_CONTROL:    read_value = {31'd0, freeze};
       ADDRESS_GAINS:      read_value = {3'd0, gain_kfi, 3'd0, gain_kfp, 3'd0, gain_ki, 4'd0, gain_kp};
       ADDRESS_PHASE:      read_value = 32'(acc);
-      ADDRESS_STATUS:     read_value = {30'd0, mismatch, updating};
+      ADDRESS_STATUS:     read_value = {29'd0, limited, mismatch, updating};
       ADDRESS_FREQ:       read_value = 32'(freq);
       ADDRESS_SLIP_COUNT: read_value = {slip_negative, slip_positive};
       ADDRESS_INTEG:      read_value = integ;
       ADDRESS_FREQ_INTEG: read_value = freq_integ;
+      ADDRESS_FREQ_LIMIT: read_value = {16'd0, freq_limit};
       default:            read_value = '0;
     endcase
   end

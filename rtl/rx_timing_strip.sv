@@ -156,6 +156,9 @@ module rx_timing_strip
   logic signed [ACC_BITS-1:0] acc;
   logic [31:0]                freq_integ;
   logic signed [15:0]         freq;
+  logic signed [15:0]         freq_limited;
+  logic [15:0]                freq_limit;
+  logic                       limited;
   logic [15:0]                slip_positive;
   logic [15:0]                slip_negative;
   logic                       updating;
@@ -175,18 +178,21 @@ module rx_timing_strip
     .clear_counters     (clear_counters),
     .phase_write        (phase_write),
     .phase_data         (phase_data),
+    .freq_limit         (freq_limit),
     .integ              (integ),
     .acc                (acc),
     .acc_next           (acc_next),
     .freq_integ         (freq_integ),
     .freq               (freq),
+    .freq_word          (freq_limited),
+    .limited            (limited),
     .slip_positive      (slip_positive),
     .slip_negative      (slip_negative),
     .updating           (updating),
     .mismatch           (mismatch)
   );
 
-  assign freq_word = freq;
+  assign freq_word = freq_limited;
 
   // ---------------------------------------------------------------------------
   // Register file, clk side
@@ -223,14 +229,16 @@ module rx_timing_strip
     .clear_counters    (clear_counters),
     .phase_write       (phase_write),
     .phase_data        (phase_data),
+    .freq_limit        (freq_limit),
     .integ             (integ),
     .acc               (acc),
     .freq_integ        (freq_integ),
-    .freq              (freq),
+    .freq              (freq_limited),
     .slip_positive     (slip_positive),
     .slip_negative     (slip_negative),
     .updating          (updating),
-    .mismatch          (mismatch)
+    .mismatch          (mismatch),
+    .limited           (limited)
   );
 
   // ---------------------------------------------------------------------------

@@ -2,24 +2,24 @@
 # ============================================================================
 # make_signoff.sh : make signoff, every level from its sources
 # ============================================================================
-# The builds follow one another, since each reads the last one's database:
-# the tile, then the block on the tile's views, then the ECO on the block's
-# routed database. Each build runs on the flow's own cores (TOP_CPUS) and
-# each sign-off run and own check that does not feed the next build runs
-# beside it on the other cores (SIGNOFF_SIDE_CPUS):
+# The builds follow one another, since the block reads the tile's views.
+# Each build runs on the flow's own cores (TOP_CPUS), and each sign-off run
+# and own check that does not feed the next build runs beside it on the
+# other cores (SIGNOFF_SIDE_CPUS):
 #
-#   tile build -> block build -----------------> ECO build -> ECO sign-off -> ECO own checks
-#              \-> tile sign-off  \-> block sign-off, hand-off, own checks
+#   tile build -> block build -> block sign-off -> hand-off -> own checks
+#              \-> tile sign-off
+#
+# The block's sign-off has every core, because nothing else runs by then.
 #
 # The own checks run one at a time. Each is pinned to one side core, but
-# idle power compiles its gate-level bench on all the cores it is given:
-# the side cores for the release, every core for the ECO block, whose checks
-# run once the builds are done.
+# idle power compiles its gate-level bench on every core, since the builds
+# are done by then.
 #
 # A step that fails does not stop the steps that do not read its output;
 # every failure is listed at the end, and the exit status is 1 if any.
-# SIGNOFF_ECO_FLAGS is passed to the ECO's sign-off run (--record for the
-# run that writes its row of runs/signoff.csv).
+# SIGNOFF_FLAGS is passed to both sign-off runs (--record for the run that
+# writes their rows of runs/signoff.csv).
 
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -27,11 +27,11 @@ cd "$(dirname "$0")/.."
 MAKE=${MAKE:-make}
 SIGNOFF=${SIGNOFF:-signoff}
 SIDE_CPUS=${SIGNOFF_SIDE_CPUS:-0-6}
-ECO_FLAGS=${SIGNOFF_ECO_FLAGS:-}
+FLAGS=${SIGNOFF_FLAGS:-}
 LOGS=build/make_signoff
-# One core each for the own checks, inside the side cores
-SIDE_PINS=(FLAT_CPUS=2 POWER_CPU="$SIDE_CPUS" SCAN_CPUS=4 PIN_ORDERS_CPUS=5 HANDOFF_CPUS=4-5)
+# One side core for each own check, every core for idle power
 ALL_CPUS=${SIGNOFF_ALL_CPUS:-0-$(( $(nproc) - 1 ))}
+SIDE_PINS=(FLAT_CPUS=2 POWER_CPU="$ALL_CPUS" SCAN_CPUS=4 PIN_ORDERS_CPUS=5 HANDOFF_CPUS=4-5)
 
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.status
@@ -55,33 +55,25 @@ side() { taskset -c "$SIDE_CPUS" "$@"; }
 
 # 1. Tile
 step tile-build $MAKE --no-print-directory tile-gds tile-views
-step tile-signoff side $SIGNOFF run signoff/rx_timing_tile.toml &
+step tile-signoff side $SIGNOFF run signoff/rx_timing_tile.toml $FLAGS &
 tile_signoff=$!
 
 # 2. Block, on the tile's views
 step top-build $MAKE --no-print-directory top-gds top-bumps
-# The release's own checks read both levels' sign-off runs.
-wait "$tile_signoff"
-(
-    step top-signoff side $SIGNOFF run signoff/rx_timing.toml
-    step handoff $MAKE --no-print-directory handoff "${SIDE_PINS[@]}"
-    step own-checks $MAKE --no-print-directory own-checks "${SIDE_PINS[@]}"
-) &
-release_checks=$!
+step top-signoff $SIGNOFF run signoff/rx_timing.toml $FLAGS
 
-# 3. ECO on the block's routed database
-step eco-build $MAKE --no-print-directory eco
-step eco-signoff $SIGNOFF run signoff/rx_timing_eco.toml $ECO_FLAGS
-step eco-own-checks $MAKE --no-print-directory eco-own-checks POWER_CPU="$ALL_CPUS"
-wait "$release_checks"
+# 3. Hand-off views and own checks, which read both sign-off runs
+wait "$tile_signoff"
+step handoff $MAKE --no-print-directory handoff "${SIDE_PINS[@]}"
+step own-checks $MAKE --no-print-directory own-checks "${SIDE_PINS[@]}"
 
 # Verdicts and failures
 failed=""
-for name in tile-build tile-signoff top-build top-signoff handoff own-checks eco-build eco-signoff eco-own-checks; do
+for name in tile-build tile-signoff top-build top-signoff handoff own-checks; do
     status=$(cat "$LOGS/$name.status" 2> /dev/null || echo missing)
     [ "$status" = 0 ] || failed="$failed $name"
 done
-for name in tile-signoff top-signoff eco-signoff; do
+for name in tile-signoff top-signoff; do
     echo "$name: $(grep -E '^SIGNOFF ' "$LOGS/$name.log" 2> /dev/null | tail -1 || true)"
 done
 if [ -n "$failed" ]; then

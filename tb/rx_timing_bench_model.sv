@@ -27,10 +27,12 @@ package rx_timing_bench_model;
   localparam logic [7:0] ADDR_SLIP_COUNT = 8'h06;
   localparam logic [7:0] ADDR_INTEG      = 8'h07;
   localparam logic [7:0] ADDR_FREQ_INTEG = 8'h08;
+  localparam logic [7:0] ADDR_FREQ_LIMIT = 8'h09;
 
   localparam logic [31:0] ID_VALUE    = {16'h5254, 8'(P), 8'(E)};
   localparam logic [31:0] GAINS_RESET = 32'h180C_0201;
   localparam logic [31:0] GAINS_MASK  = 32'h1F1F_1F0F;
+  localparam logic [15:0] LIMIT_RESET = 16'h8000;
 
   localparam logic [3:0] OP_WRITE      = 4'h1;
   localparam logic [3:0] OP_READ       = 4'h2;
@@ -49,10 +51,13 @@ package rx_timing_bench_model;
     logic signed [23:0]       acc;
     logic signed [39:0]       fint;
     logic signed [15:0]       freq;
+    logic signed [15:0]       word;
     logic [2:0]               updates;
     logic [31:0]              gains;
     logic                     freeze;
     logic                     mismatch;
+    logic [15:0]              limit;
+    logic                     limited;
     logic [15:0]              slips_up;
     logic [15:0]              slips_down;
     logic [8:0][23:0]         acc_history;
@@ -66,6 +71,7 @@ package rx_timing_bench_model;
     state_t s;
     s       = '0;
     s.gains = GAINS_RESET;
+    s.limit = LIMIT_RESET;
     return s;
   endfunction
 
@@ -190,6 +196,27 @@ package rx_timing_bench_model;
   endfunction
 
   // ==========================================================================
+  // Frequency limit
+  // ==========================================================================
+  function automatic bit above_limit(state_t s);
+    return int'(s.freq) > int'(s.limit);
+  endfunction
+
+  function automatic bit below_limit(state_t s);
+    return int'(s.freq) < -int'(s.limit);
+  endfunction
+
+  function automatic logic [15:0] clipped_word(state_t s);
+    if (above_limit(s)) return s.limit;
+    if (below_limit(s)) return 16'(-int'(s.limit));
+    return s.freq;
+  endfunction
+
+  function automatic bit hold_of(state_t s);
+    return above_limit(s) && s.acc < 0 || below_limit(s) && s.acc > 0;
+  endfunction
+
+  // ==========================================================================
   // Register reads
   // ==========================================================================
   // STATUS.UPDATING is taken from the loop filter edge, or as an alternative
@@ -200,21 +227,23 @@ package rx_timing_bench_model;
       ADDR_CONTROL:    return {31'b0, s.freeze};
       ADDR_GAINS:      return s.gains;
       ADDR_PHASE:      return 32'(s.acc);
-      ADDR_STATUS:     return {30'b0, s.mismatch, alternative ? s.updates[2] : s.updates[0]};
-      ADDR_FREQ:       return 32'(s.freq);
+      ADDR_STATUS:     return {29'b0, s.limited, s.mismatch, alternative ? s.updates[2] : s.updates[0]};
+      ADDR_FREQ:       return 32'(s.word);
       ADDR_SLIP_COUNT: return {s.slips_down, s.slips_up};
       ADDR_INTEG:      return s.integ;
       ADDR_FREQ_INTEG: return s.fint[39:8];
+      ADDR_FREQ_LIMIT: return {16'b0, s.limit};
       default:         return '0;
     endcase
   endfunction
 
   function automatic bit readable(logic [7:0] address);
-    return address <= ADDR_FREQ_INTEG;
+    return address <= ADDR_FREQ_LIMIT;
   endfunction
 
   function automatic bit writable(logic [7:0] address);
-    return address == ADDR_CONTROL || address == ADDR_GAINS || address == ADDR_PHASE;
+    return address == ADDR_CONTROL || address == ADDR_GAINS || address == ADDR_PHASE ||
+           address == ADDR_FREQ_LIMIT;
   endfunction
 
   // ==========================================================================
@@ -222,9 +251,12 @@ package rx_timing_bench_model;
   // ==========================================================================
   // Every right-hand side uses the value held before the edge. A request
   // acts after the loop equations, so its register write overrides them.
+  // windup drops the hold of the frequency limit, which the block itself
+  // cannot do, for the recovery figure of the limit test.
   function automatic state_t advance(state_t s, logic [TILES-1:0] bins_valid, int sum,
                                      logic execute, logic is_write,
-                                     logic [7:0] address, logic [31:0] data);
+                                     logic [7:0] address, logic [31:0] data,
+                                     bit windup = 1'b0);
     state_t n;
     int     kp, ki, kfp, kfi;
     logic   update;
@@ -256,9 +288,13 @@ package rx_timing_bench_model;
 
     // frequency word
     if (s.updates[1]) begin
-      n.fint = 40'(saturate(longint'(s.fint) + longint'(s.acc), 40));
+      if (windup || !hold_of(s)) n.fint = 40'(saturate(longint'(s.fint) + longint'(s.acc), 40));
       n.freq = 16'(saturate(-(asr(longint'(s.acc), kfp) + asr(longint'(s.fint), kfi)), 16));
     end
+
+    // port word, with the limit before the edge
+    n.word = clipped_word(s);
+    if (above_limit(s) || below_limit(s)) n.limited = 1'b1;
 
     // request
     if (execute) begin
@@ -278,11 +314,13 @@ package rx_timing_bench_model;
               n.slips_up   = '0;
               n.slips_down = '0;
               n.mismatch   = 1'b0;
+              n.limited    = 1'b0;
               wrap_up      = 1'b0;
               wrap_down    = 1'b0;
             end
           end
-          ADDR_GAINS: n.gains = data & GAINS_MASK;
+          ADDR_GAINS:      n.gains = data & GAINS_MASK;
+          ADDR_FREQ_LIMIT: n.limit = data[15:0];
           ADDR_PHASE: begin
             n.acc     = data[23:0];
             wrap_up   = 1'b0;

@@ -252,6 +252,35 @@ module rx_timing_tb;
   longint        case_t0;
   string         case_name;
 
+  // frequency limit
+  typedef struct packed {
+    longint      start;
+    longint      last_bad;
+    longint      cycles;
+    logic [31:0] slips;
+  } recovery_t;
+
+  bit               run_limit;
+  bit               limit_watch;
+  int               limit_bound;
+  longint           limit_port_cycles [2];
+  longint           limit_updates [2][2];
+  bit               recovery_watch;
+  recovery_t        recovery;
+  real              removal_term [3];
+
+  // closed loop when FREQ_LIMIT is written, for the bench model's own runs
+  state_t           saved_state;
+  real              saved_offset;
+  real              saved_drift;
+  real              saved_drift_ring [16];
+  int               saved_delay [4];
+  int               saved_sum_ring [16];
+  logic [TILES-1:0] saved_valid_ring [16];
+  int               saved_sum;
+  logic [TILES-1:0] saved_valid;
+  longint           saved_edge;
+
   // ==========================================================================
   // Core side: model, checks and stimulus at every clk edge
   // ==========================================================================
@@ -270,8 +299,8 @@ module rx_timing_tb;
     text = $sformatf("clk edge %0d%s:", edge_number, case_running ? {" of case ", case_name} : "");
     if (out_valid !== expect_valid_previous)
       text = {text, $sformatf(" out_valid expected %0d seen %0d;", expect_valid_previous, out_valid)};
-    if (freq_word !== s.freq)
-      text = {text, $sformatf(" freq_word expected %0d seen %0d;", $signed(s.freq), $signed(freq_word))};
+    if (freq_word !== s.word)
+      text = {text, $sformatf(" freq_word expected %0d seen %0d;", $signed(s.word), $signed(freq_word))};
     shown = 0;
     for (int t = 0; t < 4; t++)
       for (int lane = 0; lane < LANES; lane++)
@@ -288,7 +317,7 @@ module rx_timing_tb;
   endfunction
 
   function automatic bit outputs_match(state_t s);
-    return out_bus === s.held_out && out_valid === expect_valid_previous && freq_word === s.freq;
+    return out_bus === s.held_out && out_valid === expect_valid_previous && freq_word === s.word;
   endfunction
 
   // A request window closes when its response has left. Only candidates that
@@ -488,6 +517,10 @@ module rx_timing_tb;
     window_open = pend_q.size() > 0 && pend_q[0].arrive < now && !hard_reset;
     if (window_open) request = pend_q[0];
 
+    // limited updates of the frequency integrator, by side and hold
+    if (limit_watch && !hard_reset && cands[0].updates[1] && (above_limit(cands[0]) || below_limit(cands[0])))
+      limit_updates[above_limit(cands[0])][hold_of(cands[0])]++;
+
     // loop model
     bins_ok = bins_valid_ring[slot(edge_count - 6)];
     sum     = sum_ring[slot(edge_count - 6)];
@@ -517,6 +550,7 @@ module rx_timing_tb;
       if (cycle_valid) next_set[i].held_out = expected_cycle(cycle_edge, next_set[i].acc_history[8]);
     cands = next_set;
     deduplicate();
+    if (recovery_watch) recovery = track_recovery(recovery, edge_count, cands[0]);
 
     if (!rst_n && judge_this) reset_judged_edges++;
     if (cycle_valid && judge_this) begin
@@ -539,6 +573,20 @@ module rx_timing_tb;
 
     // inputs of the next edge
     drive_inputs();
+  end
+
+  // The word at the port against the limit written last, or the larger of
+  // the old and new limit while a write is in flight
+  always @(negedge clk) begin : limit_monitor
+    int word;
+    if (limit_watch && rst_n) begin
+      if ($isunknown(freq_word)) fail("freq_word unknown in the limit test");
+      word = int'($signed(freq_word));
+      if (word > limit_bound || word < -limit_bound)
+        fail($sformatf("freq_word %0d outside the limit %0d", word, limit_bound));
+      if (limit_bound > 0 && word == limit_bound) limit_port_cycles[1]++;
+      if (limit_bound > 0 && word == -limit_bound) limit_port_cycles[0]++;
+    end
   end
 
   // ==========================================================================
@@ -639,6 +687,32 @@ module rx_timing_tb;
         bus = with_bin(bus, 4 * pol + 3, tile, int'($floor(magnitude * $sin(angle) + 0.5)) + noise_of(noise));
       end
     return bus;
+  endfunction
+
+  // Error sum of the bins of track_bins, without the bus, for the runs of
+  // the bench model alone
+  function automatic int track_error(real tau, int noise, real magnitude);
+    real turn, angle;
+    int  a_i, a_q, b_i, b_q;
+    longint g, size;
+    int  sum;
+    turn = 2.0 * PI * tau;
+    sum  = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      g = 0;
+      for (int pol = 0; pol < 2; pol++) begin
+        angle = 2.0 * PI * $urandom_range(1023) / 1024.0;
+        a_i = clip(int'($floor(magnitude * $cos(angle + turn) + 0.5)) + noise_of(noise), -512, 511);
+        a_q = clip(int'($floor(magnitude * $sin(angle + turn) + 0.5)) + noise_of(noise), -512, 511);
+        b_i = clip(int'($floor(magnitude * $cos(angle) + 0.5)) + noise_of(noise), -512, 511);
+        b_q = clip(int'($floor(magnitude * $sin(angle) + 0.5)) + noise_of(noise), -512, 511);
+        g += longint'(a_q) * b_i - longint'(a_i) * b_q;
+      end
+      size = g < 0 ? -g : g;
+      size = (size + 32) / 64;
+      sum += int'(g < 0 ? -size : size);
+    end
+    return sum;
   endfunction
 
   // Largest error of one sign: bin b at (511, -511), bin a at (511, 511) or
@@ -1122,7 +1196,8 @@ module rx_timing_tb;
   // ==========================================================================
   // Register helpers
   // ==========================================================================
-  localparam logic [7:0] UNKNOWN_ADDRESS [5] = '{8'h09, 8'h10, 8'h7F, 8'h80, 8'hFF};
+  // unknown addresses (FREQ_LIMIT is swept by the limit test)
+  localparam logic [7:0] UNKNOWN_ADDRESS [5] = '{8'h0A, 8'h10, 8'h7F, 8'h80, 8'hFF};
 
   function automatic logic [31:0] gains_word(int kp, int ki, int kfp, int kfi);
     return {3'b0, 5'(kfi), 3'b0, 5'(kfp), 3'b0, 5'(ki), 4'b0, 4'(kp)};
@@ -1356,6 +1431,328 @@ module rx_timing_tb;
       fail($sformatf("FREQ %0d does not cancel the +20 ppm offset (-1342)", $signed(freq_read)));
     if (last_tau > 0.05 || last_tau < -0.05)
       fail($sformatf("timing error %.4f sample at the end", last_tau));
+  endtask
+
+  // ==========================================================================
+  // Test: frequency limit, after the lock
+  // ==========================================================================
+  localparam int     RECOVERY_LIMIT  = 800;
+  localparam longint LIMITED_CYCLES  = 8000;
+  localparam int     RECOVERY_WINDOW = 838861;
+  localparam longint RECOVERY_HOLD   = 2000;
+  localparam longint RECOVERY_CAP    = 30000;
+  localparam longint MODEL_CAP       = 100000;
+  localparam int     SWEEP_LIMIT     = 300;
+  localparam longint LIMITED_UPDATES = 100;
+
+  // Recovery ends at the first edge from which the phase word stays within
+  // 0.1 sample (RECOVERY_WINDOW) with no wrap for RECOVERY_HOLD edges.
+  function automatic recovery_t start_recovery(longint edge_number, state_t s);
+    recovery_t r;
+    r.start    = edge_number;
+    r.last_bad = edge_number - 1;
+    r.cycles   = -1;
+    r.slips    = {s.slips_down, s.slips_up};
+    return r;
+  endfunction
+
+  function automatic recovery_t track_recovery(recovery_t r, longint edge_number, state_t s);
+    if (r.cycles >= 0) return r;
+    if (s.acc >= RECOVERY_WINDOW || s.acc <= -RECOVERY_WINDOW || {s.slips_down, s.slips_up} != r.slips)
+      r.last_bad = edge_number;
+    r.slips = {s.slips_down, s.slips_up};
+    if (edge_number - r.last_bad >= RECOVERY_HOLD) r.cycles = r.last_bad + 1 - r.start;
+    return r;
+  endfunction
+
+  // Taken at a negedge: the bins on the port belong to the next edge
+  function automatic void save_closed_loop();
+    saved_state      = cands[0];
+    saved_offset     = synth_offset;
+    saved_drift      = synth_drift;
+    saved_drift_ring = drift_ring;
+    saved_delay      = freq_delay;
+    saved_sum_ring   = sum_ring;
+    saved_valid_ring = bins_valid_ring;
+    saved_sum        = error_sum(bin_bus, bin_valid);
+    saved_valid      = bin_valid;
+    saved_edge       = edge_count;
+  endfunction
+
+  // The bench model alone in the closed loop of the design's run, from the
+  // saved state, with FREQ_LIMIT written at the first edge and the offset
+  // removed at the same edge as in that run. Returns -1 if the loop has not
+  // recovered by MODEL_CAP edges after the removal.
+  function automatic longint model_recovery(bit windup, longint removal);
+    state_t           s;
+    real              offset;
+    real              drift;
+    real              ring [16];
+    int               delay [4];
+    int               sums [16];
+    logic [TILES-1:0] valids [16];
+    int               next_sum;
+    logic [TILES-1:0] next_valid;
+    real              tau;
+    recovery_t        r;
+
+    s          = saved_state;
+    offset     = saved_offset;
+    drift      = saved_drift;
+    ring       = saved_drift_ring;
+    delay      = saved_delay;
+    sums       = saved_sum_ring;
+    valids     = saved_valid_ring;
+    next_sum   = saved_sum;
+    next_valid = saved_valid;
+    r          = start_recovery(removal, s);
+    for (longint e = saved_edge + 1; e < removal + MODEL_CAP; e++) begin
+      if (e == removal) begin
+        offset                = 0.0;
+        r                     = start_recovery(removal, s);
+        removal_term[windup]  = real'(s.fint) / 2.0 ** s.gains[28:24];
+      end
+
+      // same order as the core side of the design's run
+      delay[3]      = delay[2];
+      delay[2]      = delay[1];
+      delay[1]      = delay[0];
+      delay[0]      = int'($signed(s.word));
+      drift         = drift + 32.0 * (offset + delay[3] * (2.0 ** -26));
+      ring[slot(e)] = drift;
+      sums[slot(e)]   = next_sum;
+      valids[slot(e)] = next_valid;
+      s = advance(s, valids[slot(e - 6)], sums[slot(e - 6)], e == saved_edge + 1, 1'b1,
+                  ADDR_FREQ_LIMIT, 32'(RECOVERY_LIMIT), windup);
+      tau        = ring[slot(e - 7)] - real'($signed(s.acc_history[7])) / (2.0 ** 23);
+      next_sum   = track_error(tau, bin_noise, 102.0);
+      next_valid = '1;
+
+      if (e >= removal) begin
+        r = track_recovery(r, e, s);
+        if (r.cycles >= 0) return r.cycles;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Writes L with random bits 31:16, which must read back as 0
+  task automatic write_limit(int value);
+    if (value > limit_bound) limit_bound = value;
+    reg_write(ADDR_FREQ_LIMIT, {16'($urandom), 16'(value)});
+    limit_bound = value;
+    expect_register(ADDR_FREQ_LIMIT, {16'h0, 16'(value)});
+  endtask
+
+  task automatic expect_limited(bit expected, string where);
+    logic [31:0] value;
+    reg_read(ADDR_STATUS, value);
+    if (value[2] !== expected)
+      fail($sformatf("STATUS.LIMITED reads %b %s", value[2], where));
+  endtask
+
+  task automatic test_limit();
+    localparam int LIMITS [4] = '{300, 120, 200, 37};
+    logic [31:0] value;
+    logic [31:0] result;
+    longint      removal;
+    longint      windup_cycles;
+    longint      model_cycles;
+    int          set_after_clear;
+    int          ids [6];
+    bit          completed;
+    int          last_limit;
+    int          frozen;
+    int          magnitude;
+
+    if (test_name != "lock") fail("+limit runs after +test=lock, from its lock");
+    adc_mode    = ADC_QUIET;
+    limit_bound = 32'h8000;
+    limit_watch = 1'b1;
+    cycles(20);
+    expect_register(ADDR_FREQ_LIMIT, 32'h0000_8000);
+    expect_limited(1'b0, "at the reset value of FREQ_LIMIT");
+
+    // offset beyond the limit, then removed
+    save_closed_loop();
+    write_limit(RECOVERY_LIMIT);
+    reg_read(ADDR_FREQ_INTEG, value);
+    expect_register(ADDR_FREQ, 32'(-RECOVERY_LIMIT));
+    expect_limited(1'b1, "with the word held at the limit");
+    while (edge_count < saved_edge + LIMITED_CYCLES - 600) begin
+      cycles(400);
+      reg_read(ADDR_PHASE, value);
+      reg_read(ADDR_SLIP_COUNT, value);
+    end
+    cycles(int'(saved_edge + LIMITED_CYCLES - 1 - edge_count));
+    synth_offset   = 0.0;
+    removal        = edge_count + 1;
+    recovery       = start_recovery(removal, cands[0]);
+    recovery_watch = 1'b1;
+    removal_term[2] = real'(cands[0].fint) / 2.0 ** cands[0].gains[28:24];
+    while (recovery.cycles < 0) begin
+      if (edge_count - removal > RECOVERY_CAP)
+        fail($sformatf("no recovery within %0d cycles of the offset removal", RECOVERY_CAP));
+      cycles(500);
+      reg_read(ADDR_PHASE, value);
+      reg_read(ADDR_SLIP_COUNT, value);
+    end
+    recovery_watch = 1'b0;
+    say($sformatf("FIGURE limit_recovery_cycles %0d", recovery.cycles));
+
+    windup_cycles = model_recovery(1'b1, removal);
+    model_cycles  = model_recovery(1'b0, removal);
+    say($sformatf("limit: recovery of the bench model alone, %0s with the hold and %0s without it",
+                  model_cycles < 0 ? "none" : $sformatf("%0d cycles", model_cycles),
+                  windup_cycles < 0 ? "none" : $sformatf("%0d cycles", windup_cycles)));
+    say($sformatf("limit: integral term asr(fint, KFI) at the offset removal %.0f with the design, %.0f and %.0f in the model alone with and without the hold",
+                  removal_term[2], removal_term[0], removal_term[1]));
+    say($sformatf("FIGURE limit_recovery_cycles_windup %0d", windup_cycles < 0 ? MODEL_CAP : windup_cycles));
+
+    // sticky until CLEAR_COUNTERS
+    expect_limited(1'b1, "after the recovery, though it is sticky");
+    reg_write(ADDR_CONTROL, 32'h4);
+    expect_limited(1'b0, "after CLEAR_COUNTERS with the word inside the limit");
+
+    // offset the other way, limits written while the loop updates, and
+    // CLEAR_COUNTERS while the word is held
+    synth_offset    = -20.0e-6;
+    set_after_clear = 0;
+    foreach (LIMITS[i]) begin
+      write_limit(LIMITS[i]);
+      reg_read(ADDR_FREQ_INTEG, value);
+      cycles(500);
+      reg_read(ADDR_FREQ, value);
+      reg_write(ADDR_CONTROL, 32'h4);
+      reg_read(ADDR_STATUS, value);
+      if (value[2]) set_after_clear++;
+      reg_read(ADDR_FREQ_INTEG, value);
+    end
+    if (set_after_clear == 0) fail("STATUS.LIMITED never set again after CLEAR_COUNTERS in a limited cycle");
+
+    // word held at 0 over a full wrap of the phase, offset reversed halfway
+    write_limit(0);
+    for (int i = 0; i < 8; i++) begin
+      if (i == 4) synth_offset = 20.0e-6;
+      cycles(400);
+      expect_register(ADDR_FREQ, 32'h0);
+      if (i % 3 == 1) reg_write(ADDR_CONTROL, 32'h4);
+      reg_read(ADDR_STATUS, value);
+    end
+
+    // Sweep of the word with the phase held. Zero bins with the loop
+    // integrator cleared leave the accumulator at the PHASE written, so the
+    // frequency integrator moves by the same step at every update. The word
+    // is let run past the limit unlimited before L is written, so that the
+    // step turned inward is taken for many updates beyond the limit.
+    bin_mode  = BIN_SMALL;
+    bin_noise = 0;
+    reg_write(ADDR_GAINS, gains_word(1, 2, 16, 18));
+    write_limit(16'h8000);
+    reg_write(ADDR_CONTROL, 32'h2);
+    for (int side = 0; side < 2; side++) begin
+      reg_write(ADDR_PHASE, side == 0 ? 32'h00F0_0000 : 32'h0010_0000);
+      write_limit(16'h8000);
+      cycles(250);
+      write_limit(SWEEP_LIMIT);
+      cycles(60);
+      reg_read(ADDR_FREQ_INTEG, value);
+      reg_write(ADDR_PHASE, side == 0 ? 32'h0010_0000 : 32'h00F0_0000);
+      cycles(400);
+      reg_read(ADDR_FREQ_INTEG, value);
+    end
+    reg_write(ADDR_GAINS, GAINS_RESET);
+    bin_mode  = BIN_TRACK;
+    bin_noise = 4;
+
+    // limit written while frozen, down to the frozen word and one LSB below
+    reg_write(ADDR_CONTROL, 32'h1);
+    write_limit(16'h8000);
+    cycles(40);
+    reg_read(ADDR_FREQ, value);
+    frozen = int'($signed(value[15:0]));
+    if (frozen == 0 || frozen == -32768)
+      fail($sformatf("frozen word %0d leaves no limit one LSB inside it", frozen));
+    magnitude = frozen < 0 ? -frozen : frozen;
+    reg_write(ADDR_CONTROL, 32'h5);
+    expect_limited(1'b0, "after CLEAR_COUNTERS while frozen and unlimited");
+    write_limit(magnitude);
+    cycles(20);
+    expect_register(ADDR_FREQ, 32'(frozen));
+    expect_limited(1'b0, "with the frozen word exactly at the limit");
+    write_limit(magnitude - 1);
+    cycles(20);
+    expect_register(ADDR_FREQ, 32'(frozen < 0 ? frozen + 1 : frozen - 1));
+    expect_limited(1'b1, "with the frozen word one LSB beyond the limit");
+    write_limit(16);
+    cycles(40);
+    reg_read(ADDR_FREQ, value);
+
+    // First update from a word exactly at the limit. PHASE is set so that
+    // the step of the frequency integrator points outward, which a word
+    // beyond the limit would hold, and FREQ_INTEG shows whether it was taken.
+    write_limit(magnitude);
+    reg_write(ADDR_PHASE, frozen < 0 ? 32'h000C_0000 : 32'h00F4_0000);
+    reg_read(ADDR_FREQ_INTEG, value);
+    reg_write(ADDR_CONTROL, 32'h0);
+    reg_read(ADDR_FREQ_INTEG, value);
+    cycles(100);
+    reg_read(ADDR_FREQ_INTEG, value);
+
+    // FREQ_LIMIT among other requests, with random tags, reserved bits and
+    // host stalls; 0x8000 and 0xFFFF leave the word unlimited
+    out_ready_percent = 50;
+    reserved_noise    = 1;
+    limit_bound       = 32'hFFFF;
+    for (int round = 0; round < 4; round++) begin
+      case (round)
+        0:       last_limit = 32'hFFFF;
+        1:       last_limit = int'($urandom_range(600, 50));
+        2:       last_limit = 32'h8000;
+        default: last_limit = int'($urandom_range(400, 1));
+      endcase
+      mgmt_post(OP_READ, ADDR_FREQ_LIMIT, 32'h0, ids[0]);
+      mgmt_post(OP_WRITE, ADDR_FREQ_LIMIT, {16'($urandom), 16'(last_limit)}, ids[1]);
+      mgmt_post(OP_READ, ADDR_FREQ_LIMIT, 32'h0, ids[2]);
+      mgmt_post(OP_READ, ADDR_FREQ, 32'h0, ids[3]);
+      mgmt_post(OP_READ, ADDR_STATUS, 32'h0, ids[4]);
+      mgmt_post(OP_WRITE, ADDR_CONTROL, 32'h4, ids[5]);
+      foreach (ids[i]) begin
+        mgmt_wait(ids[i], completed, result);
+        if (!completed) fail("a back-to-back request was lost");
+      end
+      if (request_result[ids[2]] !== {16'h0, 16'(last_limit)})
+        fail($sformatf("FREQ_LIMIT reads 0x%08h after a write of 0x%04h", request_result[ids[2]], last_limit));
+      cycles(300);
+    end
+    limit_bound       = last_limit;
+    out_ready_percent = 100;
+    reserved_noise    = 0;
+
+    // a packet port reset keeps FREQ_LIMIT, a core reset restores it
+    write_limit(5);
+    cycles(100);
+    hold_resets(1'b0, 1'b1, 0);
+    wait_ready();
+    expect_register(ADDR_FREQ_LIMIT, 32'h0000_0005);
+    expect_limited(1'b1, "with the word held at 5");
+    limit_watch = 1'b0;
+    hold_resets(1'b1, 1'b0, 0);
+    wait_ready();
+    expect_register(ADDR_FREQ_LIMIT, 32'h0000_8000);
+    expect_limited(1'b0, "after a core reset");
+    cycles(50);
+    adc_mode = ADC_QUIET;
+    bin_mode = BIN_QUIET;
+    cycles(20);
+
+    say($sformatf("limit: limited updates %0d high held, %0d high taken, %0d low held, %0d low taken; word at +L %0d cycles, at -L %0d",
+                  limit_updates[1][1], limit_updates[1][0], limit_updates[0][1], limit_updates[0][0],
+                  limit_port_cycles[1], limit_port_cycles[0]));
+    foreach (limit_updates[i, j])
+      if (limit_updates[i][j] < LIMITED_UPDATES)
+        fail($sformatf("fewer than %0d limited updates of one kind (side and hold)", LIMITED_UPDATES));
+    if (limit_port_cycles[0] == 0 || limit_port_cycles[1] == 0) fail("the word never sat at one of +L and -L");
   endtask
 
   // ==========================================================================
@@ -1839,10 +2236,10 @@ module rx_timing_tb;
       mgmt_post(OP_READ, ADDR_ID, 32'h0, ids[0]);
       mgmt_post(OP_WRITE, ADDR_GAINS, gains_word(3, 12, 10, 20) | (32'($urandom) & ~GAINS_MASK), ids[1]);
       mgmt_post(OP_READ, ADDR_GAINS, 32'h0, ids[2]);
-      mgmt_post(OP_READ, 8'h09 + 8'($urandom_range(200)), 32'h0, ids[3]);
+      mgmt_post(OP_READ, 8'h0A + 8'($urandom_range(200)), 32'h0, ids[3]);
       mgmt_post(4'(3 + $urandom_range(12)), 8'h02, 32'h0, ids[4]);
       mgmt_post(OP_WRITE, ADDR_ID, 32'h1234_5678, ids[5]);
-      mgmt_post(OP_WRITE, 8'h09 + 8'($urandom_range(200)), 32'h0000_0001, ids[6]);
+      mgmt_post(OP_WRITE, 8'h0A + 8'($urandom_range(200)), 32'h0000_0001, ids[6]);
       mgmt_post(OP_WRITE, ADDR_FREQ, 32'h0000_0007, ids[7]);
       foreach (ids[i]) begin
         mgmt_wait(ids[i], completed, result);
@@ -2022,6 +2419,7 @@ module rx_timing_tb;
     if (!$value$plusargs("mgmt_period_ns=%f", mgmt_period)) mgmt_period = 4.004;
     if (!$value$plusargs("cases_dir=%s", cases_dir)) cases_dir = "tests/cases";
     if (!$value$plusargs("cases=%s", case_list)) case_list = "";
+    run_limit = $test$plusargs("limit");
     void'($urandom(seed));
     mgmt_offset = 0.371 + 0.002 * $urandom_range(200);
 
@@ -2094,6 +2492,11 @@ module rx_timing_tb;
     case_length           = 0;
     case_t0               = 0;
     case_name             = "";
+    limit_watch           = 1'b0;
+    limit_bound           = 32'h8000;
+    limit_port_cycles     = '{0, 0};
+    foreach (limit_updates[i, j]) limit_updates[i][j] = 0;
+    recovery_watch        = 1'b0;
 
     send_q.delete();
     sending               = 1'b0;
@@ -2135,6 +2538,7 @@ module rx_timing_tb;
       "cases":       limit = 200000.0;
       default:       limit = 20000.0;
     endcase
+    if (run_limit) limit += 60000.0;
     say($sformatf("rx_timing_tb: test %s, seed %0d, clk %.3f ns, mgmt_clk %.3f ns", test_name, seed, clk_period, mgmt_period));
     run_clocks();
     fork
@@ -2159,6 +2563,7 @@ module rx_timing_tb;
       "exchange":    test_exchange();
       default:       fail({"unknown test ", test_name});
     endcase
+    if (run_limit) test_limit();
 
     say($sformatf("FIGURE cycles %0d", edge_count));
     say($sformatf("summary: %0d clk cycles, %0d valid output cycles scored, %0d requests answered, %0d cut by resets, at most %0d model candidates",
