@@ -44,7 +44,30 @@ early: $(TILE)/3_place.odb $(TOP)/5_place.odb
 # -----------------------------------------------------------------------------
 # Test command of the README
 # -----------------------------------------------------------------------------
-test: model-test cases-check function four-state-rtl four-state-fails check-views-fails tile-ci top-ci early
+# The function checks and the layout checks share no file, so each runs in a
+# make of its own on its own cores, side by side. The function log is shown
+# once both have ended.
+TEST_FUNCTION      := model-test cases-check function four-state-rtl four-state-fails check-views-fails
+TEST_LAYOUT        := tile-ci top-ci early
+TEST_FUNCTION_CPUS ?= 0-5
+TEST_LAYOUT_CPUS   ?= 6-14
+
+.PHONY: test-function test-layout
+test-function: $(TEST_FUNCTION)
+test-layout: $(TEST_LAYOUT)
+
+test:
+	@mkdir -p build
+	@taskset -c $(TEST_FUNCTION_CPUS) $(MAKE) --no-print-directory test-function > build/test_function.log 2>&1 & \
+	function=$$!; \
+	taskset -c $(TEST_LAYOUT_CPUS) $(MAKE) --no-print-directory test-layout TOP_CPUS=$(TEST_LAYOUT_CPUS); \
+	layout=$$?; \
+	wait $$function; \
+	function_status=$$?; \
+	echo "===== function checks (build/test_function.log) ====="; \
+	cat build/test_function.log; \
+	echo "test: function checks exit $$function_status, layout checks exit $$layout"; \
+	[ $$function_status -eq 0 ] && [ $$layout -eq 0 ]
 
 # -----------------------------------------------------------------------------
 # Sign-off of every level, outside CI
@@ -64,7 +87,7 @@ signoff-top:
 	$(SIGNOFF) run signoff/rx_timing.toml
 
 OWN_CHECKS ?= check-floorplan top-check check-pin-alignment pin-orders-check check-cells flat-timing idle-power \
-              scan-shift-tile scan-shift-top four-state check-views
+              scan-shift-tile scan-shift-top four-state check-views spares-final
 
 own-checks:
 	@failed=""; \

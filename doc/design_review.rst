@@ -156,3 +156,54 @@ L8   A read that cannot     minor    A FREQ read at the execution edge of a     
      meet the write                  FREQ_LIMIT write: the port serves one
                                      request at a time.
 ==== ====================== ======== ============================================ ============================================ ========================================
+
+4. Spare cells
+==============
+
+The spare plan of the specification (section 7.3) was reviewed before the
+layout by one reader who had no part in it and was given the requirements
+and the changed specification. The reader worked through a fix at each
+level's far corners, the utilization, the tight paths, the clock trees,
+scan and the four-state check, from the plan, the cell library and the flow
+settings. No placed database with spares existed then, so nothing was run.
+The faults found are listed in the next table, and the plan was corrected
+for each before the layout.
+
+==== ====================== ======== ============================================ ============================================ ========================================
+ID   Title                  Severity Failing case                                 Fix                                          Covered by
+==== ====================== ======== ============================================ ============================================ ========================================
+S1   Interpolator fixes are serious  The rounding and saturation logic is         Every tile cluster holds two XOR2, two AO22, check_spares.tcl counts each cluster's
+     eight copies                    repeated in each of the tile's eight         four inverters and two flip-flops, 18 of     cells by type on the placed and the
+                                     interpolators, so a one-bit fix needs its    each such type in the tile, and the plan     final tile
+                                     gates eight times. Nine XOR2 and nine AO22   states one interpolator fix of up to two
+                                     left no room for it.                         gates and one flip-flop a copy.
+S2   A two-flip-flop fix    serious  With one flip-flop a cluster, the second     Two flip-flops in every tile and strip       check_spares.tcl measures the reach to
+     leaves the reach                flip-flop of a fix at a core corner lay 50   cluster, and the reach is measured to the    the second-nearest flip-flop at every
+                                     to 63 um away, over the 40 um bound.         second-nearest flip-flop.                    sample point of the core
+S3   Strip flip-flops on    moderate The packet port's cluster held only          The packet port's cluster holds two clk and  check_spares.tcl checks each spare
+     the wrong clock                 mgmt_clk flip-flops, so a clk fix in its     two mgmt_clk flip-flops, and the reach of    flip-flop's clock source and the reach
+                                     quarter of the strip reached the next clk    the mgmt_clk pair is measured to every       of each clock's pair
+                                     spare 39 to 63 um away.                      mgmt_clk register.
+S4   Scan checks pass a     moderate The scan checks skipped every cell named     A spare flip-flop is passed off the chains   check-floorplan and the scan shift
+     used spare                      spare, so a spare that a fix had wired into  only while its output drives nothing.        check on the placed and final databases
+                                     logic would stay off the chains unseen.
+S5   One flip-flop type for moderate The tile's port registers are SDFHx4, 17.6   Port registers, reset synchronizers and      the plan's scope (specification, section
+     every register                  ps faster than SDFHx1 against 1.5 ps of      feedthroughs are stated as outside the       7.3); no test
+                                     slack; the reset synchronizers have an       spares' reach; the gated-stage hold
+                                     asynchronous reset; a register in a gated    multiplexer is counted in the clusters.
+                                     stage needs a hold multiplexer.
+S6   Cells that serve no    moderate The requirements ask that every cell serve   The plan states that the spares are the      none needed
+     function                        the function, and the plan gave no reason    only cells that serve none until a fix uses
+                                     for 2,000 that do not.                       them, for a metal-only fix.
+S7   Reach to the point,    minor    The bounds were measured to the cluster's    The cells are centred on the point, and the  check_spares.tcl measures to the cells'
+     not to the cells                point; the cells spread up to 4 um from it,  bounds include their spread: 42 um in the    own places
+                                     so an AO22 lay 40.5 um from a corner.        tile, 40 in the strip, 52 in the bands.
+S8   Clock load figures     minor    The strip's spares are 0.8% and 1.6% of its  Figures corrected; the spares count as       flat timing skew and idle power in the
+     wrong                           trees' sinks, not under 0.5%, and the plan   registers in the trim, the balance, the mean release run
+                                     did not say whether the trim and balance     arrival and the skew.
+                                     count them.
+S9   No rule for the tight  minor    The loop filter's cluster lands at the       The placement log gives the worst setup      placement logs of both levels; sign-off
+     paths                           centroid of the freq path's registers, where slack before and after the spares, and the   timing
+                                     the block had 0.95 ps of setup slack.        setup repair after the tree takes up the
+                                                                                  move.
+==== ====================== ======== ============================================ ============================================ ========================================

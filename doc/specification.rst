@@ -285,9 +285,6 @@ or not. A word exactly at +L or -L does not set it. It is cleared only by
 CLEAR_COUNTERS or a core reset. A CLEAR_COUNTERS at an edge at which freq is
 still beyond the limit reads 0 after that edge and 1 again after the next.
 
-The limit is added to release 1.0.1 as a functional change of the routed
-block (release 1.1). The tiles are not changed.
-
 5. Resets, freeze and idle
 ==========================
 
@@ -456,6 +453,129 @@ drop limit is shared as 0.5% in the tile and 2.5% at the top, because the
 tile's dense M5 and M6 straps drop about 0.1% while the thin M7 to M9 mesh over
 a 1 mm row takes most of the drop. The top's supplies are modelled as several
 points on the straps under each 16 um bump pad.
+
+7.3 Spare cells
+---------------
+
+Spare cells are placed at both levels so that a later fix can be made in
+metal alone. They serve no function until a fix uses them, and they are the
+only cells of the design that do not. A metal-only fix in the tile is
+expected to correct one term of the control and valid pipeline (a gate
+enable, a reset or a valid condition) with up to about eight gates and two
+flip-flops in one place, or one bit of the interpolators' rounding,
+saturation or sign. The rounding stage is repeated in each of the tile's
+eight interpolators, so a fix there needs its gates eight times, up to two
+gates and one flip-flop a copy. All sixteen tiles are one layout, so a tile
+fix repairs every instance at once. At the top a fix of the control size is
+expected in the strip's loop filter, registers or packet port. The bands
+hold only port buffers and the clock tree, so a fix there is a buffer, an
+inverter or a two-input gate. A revision is expected to carry one fix of
+each kind at each level.
+
+The spare types follow from that logic. The registers of both levels are
+SDFH scan flip-flops, so the spare flip-flop is SDFHx1. The kit has no
+multiplexer cell, so AO22 with an inverter on one select serves as one, and
+XOR2 with an inverter serves as XNOR. A flip-flop added to a clock-gated
+stage takes such a multiplexer as its hold path, because the spares run on
+the ungated clock. All spares are LVT, as the logic is. Three kinds of fix
+lie outside the spares' reach and need a new revision of the base layers:
+the tile's port registers (SDFHx4, at the tile's edges, where the port
+budgets leave no room for a slower cell), the reset synchronizers
+(asynchronous-reset flip-flops, which the kit has no scan twin of), and
+any change to the feedthroughs. A cluster holds the cells of the next
+table.
+
+=============== ======================== ======= ======= ======= ======
+Type            Cell                     Tile    Strip   Packet  Band
+                                                         port
+=============== ======================== ======= ======= ======= ======
+flip-flop, clk  ``SDFHx1_ASAP7_75t_L``   2       2       2       0
+flip-flop,      ``SDFHx1_ASAP7_75t_L``   0       0       2       0
+mgmt_clk
+NAND2           ``NAND2x1_ASAP7_75t_L``  2       3       3       1
+NOR2            ``NOR2x1_ASAP7_75t_L``   2       3       3       1
+AND-OR          ``AO21x1_ASAP7_75t_L``   1       2       2       0
+OR-AND          ``OA21x2_ASAP7_75t_L``   1       2       2       0
+XOR2            ``XOR2x1_ASAP7_75t_L``   2       2       2       0
+multiplexer     ``AO22x1_ASAP7_75t_L``   2       2       2       0
+inverter        ``INVx1_ASAP7_75t_L``    4       3       3       2
+buffer          ``BUFx2_ASAP7_75t_L``    1       2       2       1
+tie low         ``TIELOx1_ASAP7_75t_L``  2       2       3       1
+cells                                    19      23      26      6
+area (um2)                               2.216   2.610   3.382   0.379
+=============== ======================== ======= ======= ======= ======
+
+The tile has nine clusters, 18 spares of each type that the interpolator
+fix uses. One cluster serves the control and valid pipeline and sits at the
+centroid of the clock gates and the valid registers. The other eight serve
+the datapath, one in each region of a grid of two columns by four rows over
+the core, at the centroid of the region's flip-flops. That point is held
+inside the middle half of its region, so that no point of the core lies more
+than three quarters of a region's width plus three quarters of its height
+from its region's cluster, which is 38.6 um on the 26.9 um by 24.6 um
+regions. The cluster's cells lie in rows of 4 um centred on that point, which
+adds up to about 3 um. The reach in the tile is therefore 42 um or less to
+two flip-flops and to one spare of every other type, measured as wire length
+(x plus y).
+
+The top has four strip clusters and 32 band clusters. The strip clusters
+serve the loop filter, the register file, the packet port and the error sum
+with the link registers. Each sits at the centroid of its unit's
+flip-flops, held inside the middle half of one quarter of the strip's rows,
+and the quarters are given to the units in the order of their centroids from
+south to north. The strip is 20 um wide and its rows 110.7 um tall, so the
+reach over the strip is 35.8 um to the held point and 40 um or less to the
+cells, for two ``clk`` flip-flops and one spare of every other type. The
+packet port's cluster also holds two flip-flops on ``mgmt_clk``, within 40 um
+of every ``mgmt_clk`` register. A band cluster sits on the middle row of
+each band over each tile, at the centroid of the port buffers that serve
+that tile, held inside the middle half of the tile's width. Neighbouring
+band clusters are then at most 88 um apart, so the reach to the band types
+(NAND2, NOR2, inverter and buffer) is 52 um or less over every row of the
+top. The bands have no flip-flops or complex gates in their logic, so those
+types are bounded over the strip alone.
+
+Every spare input is tied low through a tie cell of its cluster, with the
+pins spread evenly and 26 pins at most on one tie cell, and every output is
+left unloaded. The gates and the tie cells are dont-touch from their
+creation, so no repair step sizes, buffers or removes them. The flip-flops
+become dont-touch once the clock tree is built, because the tree builder
+stops on a dont-touch sink.
+
+The spare flip-flops are clocked from the tree. In the tile they hang on the
+ungated clock, 18 sinks beside the 2,035 registers (0.9%), which the tree
+builder clusters by location like any other. In the strip 8 sinks join the
+``clk`` tree beside its 823 registers (1.0%) and 2 the ``mgmt_clk`` tree
+beside its 124 (1.6%). A spare flip-flop whose clock was tied instead would
+have to be joined to a live leaf of the tree in metal, which moves the
+arrival at the registers already on that leaf. The spares are registers of
+the tree like any other, so they count in the tile's clock trim, in the
+strip's balance to the tiles, in the mean arrival that the port budgets
+count from, in the skew figures and in the idle power figure.
+
+The spare flip-flops are not on the scan chains. D, SI and SE are tied low,
+and the chains keep the lengths of section 9. The scan checks pass a spare
+flip-flop off the chains only while its output drives nothing, so a fix
+that puts one to use must also join its SI and SE to a chain in metal,
+which changes that chain's length by one in the tile (eight on a top chain)
+or one in the strip. A spare flip-flop loads 0 at the first clock edge and
+drives nothing, so no control output becomes unknown after reset.
+
+The spares are placed by ``flow/tile/spares.tcl`` and ``flow/top/spares.tcl``
+in the placement stage, after timing repair and before the last
+legalization, and each finds its places by query of the placed logic. The
+legalization moves the neighbouring cells by a few sites. The worst setup
+slack before and after the spares is written in the placement log, and the
+setup repair after the clock tree takes up what the move costs. The spares
+add 19.94 um2 to the tile, 0.66% of its synthesized area. The tile's
+starting utilization is 57.47% without spares and 57.85% with them, against
+the target of 58%. At the top they add 23.34 um2, 12.13 um2 of it in the
+bands and 11.21 um2 in the strip, 1.2% of the strip's synthesized area of
+910.5 um2. Neither outline changes, so the tile stays at 5,623.8 um2 of its
+5,650 um2 goal and the block at 109,372 um2 of its 110,500 um2 goal.
+``scripts/check_spares.tcl`` checks both levels' databases against this
+section: count and type, tied inputs, unloaded outputs, clocks, supplies and
+reach.
 
 8. Clocking and timing budgets
 ==============================
@@ -648,75 +768,32 @@ port's header decode as an if/else so that Icarus compiles it. After freeze an
 RTL change needs a reason from a report, a review or a failing test, stated
 in its commit. The first such change clocks each tile's A registers without
 a gate (run record top-final: the ``adc_valid`` broadcast into the gate
-enables missed setup by 141 ps at global route). Coverage (90% of lines and branches, at both levels) runs in
-CI from freeze on.
+enables missed setup by 141 ps at global route). The second adds the
+frequency limit of section 4.4, because the chip must keep the synthesizer
+within the pull range that it sets for each part. It was worked through
+before its RTL was written (design review, section 3) and was first built
+as the functional ECO of release 1.1. Coverage (90% of lines and branches, at
+both levels) runs in CI from freeze on.
 
-12. Release 1.1
-===============
+12. Release history
+===================
 
-Release 1.1 adds the frequency limit of section 4.4 as a functional ECO on
-the routed block of release 1.0.1. The tiles are not touched, and their GDS
-and views are those of release 1.0.1. The RTL, model and test changes are
-patches that make applies to a copy of the sources, and the strip is changed
-by a script on release 1.0.1's routed database. The added logic is written
-against the nets of the existing registers, synthesized alone and stitched
-in, with its 33 flip-flops (FREQ_LIMIT, the registered word and LIMITED) on
-chain 8. The conditional integration gates the fint registers' own load
-enable. The delayed update flag reaches their next-state logic through a
-tree of buffers and inverters that also serves the freq registers; each gate
-fed by that tree that leads only to fint registers reads the ECO's enable
-instead (the flag with the hold taken out, in the same polarity), and a gate
-that led to both would stop the ECO. Each register output that the ECO
-reads feeds it through a buffer of its own, placed at the tapped net's
-driver, and acc's sign is taken from the branch of its buffer tree that had
-the most setup slack in release 1.0.1, so that the frequency word's adders
-gain no load. The nine inverters that drove the frequency
-word's port buffers from the freq register, and the one buffer of the
-flag's tree that served only fint registers' logic, lose every load and are
-removed.
+The releases are listed in the next table. Each is rebuilt by ``make
+signoff`` from its own commit, named in the README.
 
-The new cells are placed in the fill near the cells they connect to, two
-sites apart, and never under the M7 supply straps, whose via stacks leave
-no vertical M3 track. No cell of release 1.0.1 moves. The ECO's nets are
-routed together with the nets whose wires on M1 to M5 pass within 0.5 um of
-a new cell or of a cell with a rewired pin, except those that reach a cell
-under a strap, the nets of ports, and the nets on release 1.0.1's tightest
-paths (the ten worst paths to each endpoint within 25 ps of setup at the
-slow corner or 10 ps of hold at the fast corner). Such a net is routed
-again all the same where its wires on M1 or M2 lie over a new cell, since
-they cover the cell's pins. Every other net keeps its wires of release
-1.0.1, held as an obstacle with the router's patches while the router
-runs, and M3 is blocked under the supply straps for the routed nets. After
-each pass the router's checker judges the whole strip. The router does not
-judge corner spacing against held wires, so a routed wire that ends on the
-next track less than 20 nm past a held wire's corner is lengthened 2 nm
-past that corner, which turns the two corners into a parallel run at the
-track spacing. Up to three further passes route again the nets that the
-remaining markers name, where release 1.0.1 does not have them, with M3
-free under the straps, since a net that reaches a pin under a strap has
-no other way in. The new
-flip-flops join the nearest leaves of the strip's clock tree and the
-nearest nets of the scan enable's tree, at most two to a net. Last, every
-path that is within
-5 ps of setup at the slow corner in the functional mode and that passes
-through a net the ECO routed, its clock paths included, takes the SLVT twins
-of the LVT cells on its data path, and the driver of each net with a pin
-over the slew limit at the slow corner takes its SLVT twin too; a twin has
-the same footprint and pins, so no cell moves and no wire changes.
+======= ============================================================================
+Release Change
+======= ============================================================================
+1.0     first sign-off of both levels
+1.0.1   hand-off views and their checks, bench runs ``resets`` and ``exchange``,
+        sign-off faults; the design of release 1.0
+1.1     frequency limit (section 4.4) as a functional ECO on release 1.0.1's
+        routed block, with the tiles unchanged and the RTL change kept as a patch
+1.2     the frequency limit in the sources, spare cells at both levels (section
+        7.3), both levels rebuilt on all layers
+======= ============================================================================
 
-The ECO's own targets are listed in the next table. They stand as goals in
-its sign-off configuration, next to the block's limits, which it keeps.
-
-===================================== ================== =====================================================
-Target                                Bound              Reason
-===================================== ================== =====================================================
-cells of release 1.0.1 moved          none               the routed block and its sign-off stand, and only
-                                                         fill under the new cells is taken away
-pins, pin order and outline           unchanged          the block's integration is not touched
-cells added                           1,500 or fewer     482 cells of ECO logic, 69 buffers and the fill of
-                                                         the gaps left around them
-nets rerouted                         3,500 or fewer     the ECO's own nets and the neighbours over its cells
-setup and hold slack, every corner    0 or more          the block's limits, with no margin given up
-and mode
-DRC                                   no judged marker   no class of error beyond release 1.0.1's
-===================================== ================== =====================================================
+The RTL of release 1.2 is that of release 1.1. Its layout is new at both
+levels, because the strip's logic is synthesized with the limit and the
+spares change every placement. The word at ``freq_word`` follows the freq
+register by one cycle, as in release 1.1.

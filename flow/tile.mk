@@ -98,7 +98,7 @@ $(TILE)/3_1_global.odb: $(TILE)/stamps/global.sha
 	$(call tile_run,$@,flow/tile/global_place.tcl,$(TILE)/3_1_global.log)
 
 $(TILE)/stamps/place.sha: $(TILE)/3_1_global.odb tile-force
-	@$(TILE_STAMP) $@ $< flow/tile/place.tcl flow/tile/feedthrough.tcl flow/tile/port_registers.tcl flow/common/repair.tcl $(TILE_COMMON) $(TILE_SDC)
+	@$(TILE_STAMP) $@ $< flow/tile/place.tcl flow/tile/feedthrough.tcl flow/tile/port_registers.tcl flow/tile/spares.tcl flow/common/spares.tcl flow/common/repair.tcl $(TILE_COMMON) $(TILE_SDC)
 
 $(TILE)/3_place.odb: $(TILE)/stamps/place.sha
 	$(call tile_run,$@,flow/tile/place.tcl,$(TILE)/3_place.log)
@@ -110,7 +110,7 @@ tile-place: $(TILE)/3_place.odb
 # 4 Clock tree
 # ----------------------------------------------------------------------------
 # Stages from here read the database through flow/common/stage.tcl.
-TILE_STAGE   := flow/common/stage.tcl flow/tile/session.tcl flow/tile/clock_trim.tcl $(TILE_COMMON) $(TILE_SDC)
+TILE_STAGE   := flow/common/stage.tcl flow/common/spares.tcl flow/tile/session.tcl flow/tile/clock_trim.tcl $(TILE_COMMON) $(TILE_SDC)
 TILE_LEVEL    = LEVEL=tile STAGE_IN=$(1) STAGE_OUT=$(2)
 
 $(TILE)/stamps/tree.sha: $(TILE)/3_place.odb tile-force
@@ -276,7 +276,7 @@ tile-check-fails: $(TILE)/3_place.odb
 tile-early: $(TILE)/3_place.odb
 	signoff run signoff/rx_timing_tile.toml --early $(TILE)/3_place.odb
 
-tile-ci: tile-check tile-check-fails check-floorplan check-floorplan-fails
+tile-ci: tile-check tile-check-fails check-floorplan check-floorplan-fails check-spares check-spares-fails
 
 tile-clean:
 	rm -rf $(TILE)

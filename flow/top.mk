@@ -149,7 +149,7 @@ TOP_SDC      ?= constraints/rx_timing_func.sdc
 export TOP_FLOW_SDC TOP_SDC
 
 $(TOP)/stamps/place.sha: $(TOP)/4_pdn.odb $(TOP_TILE_LIBS) top-force
-	@$(TOP_STAMP) $@ $(TOP)/4_pdn.odb $(TOP_TILE_LIBS) $(TOP_FLOW_SDC) flow/top/place.tcl $(TOP_SETTINGS) \
+	@$(TOP_STAMP) $@ $(TOP)/4_pdn.odb $(TOP_TILE_LIBS) $(TOP_FLOW_SDC) flow/top/place.tcl flow/top/spares.tcl flow/common/spares.tcl $(TOP_SETTINGS) \
 	    $(TOP_CORNERS)
 
 $(TOP)/5_place.odb: $(TOP)/stamps/place.sha
@@ -176,7 +176,7 @@ $(TOP)/5_place.png: $(TOP)/stamps/image.sha
 # ----------------------------------------------------------------------------
 # 6 Clock trees, 7 routing and ECO, 8 final database and GDS
 # ----------------------------------------------------------------------------
-TOP_STAGE  := flow/common/stage.tcl flow/top/session.tcl flow/top/clock_balance.tcl flow/top/strip_group.tcl $(TOP_SETTINGS) $(TOP_CORNERS) $(TOP_TILE_LIBS) $(TOP_FLOW_SDC)
+TOP_STAGE  := flow/common/stage.tcl flow/common/spares.tcl flow/top/session.tcl flow/top/clock_balance.tcl flow/top/strip_group.tcl $(TOP_SETTINGS) $(TOP_CORNERS) $(TOP_TILE_LIBS) $(TOP_FLOW_SDC)
 TOP_LEVEL   = LEVEL=top STAGE_IN=$(1) STAGE_OUT=$(2)
 
 $(TOP)/stamps/tree.sha: $(TOP)/5_place.odb top-force
@@ -258,7 +258,7 @@ top-early: $(TOP)/1_synth.v
 top-early-placed: $(TOP)/5_place.odb
 	$(TOP_RUN) signoff run signoff/rx_timing.toml --early $(TOP)/5_place.odb --out build/signoff/top_early_placed
 
-top-ci: top top-check top-check-fails
+top-ci: top top-check top-check-fails top-check-spares top-check-spares-fails
 
 top-clean:
 	rm -rf $(TOP)

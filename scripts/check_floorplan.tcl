@@ -53,6 +53,17 @@ if {![file exists $synth_cells]} {
     set utilization [expr {$synth_area / $core_area}]
     verdict [expr {abs($utilization - $target_utilization) <= $utilization_slack}] \
         [format "utilization: synthesized %.1f um2 on %.1f um2 of core, %.1f%%" $synth_area $core_area [expr {100 * $utilization}]]
+
+    # The spares count too (specification, section 7.3).
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set with_spares [expr {($synth_area + $spare_area) / $core_area}]
+    verdict [expr {$spare_area > 0 && abs($with_spares - $target_utilization) <= $utilization_slack}] \
+        [format "utilization: with %.2f um2 of spares, %.2f%%" $spare_area [expr {100 * $with_spares}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -158,8 +169,16 @@ verdict [expr {![llength $high]}] "routing: signals at or below $target_top_laye
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
+# Spare flip-flops stay off the chains by plan (specification, section
+# 7.3) while their output drives nothing.
 set scan_flops 0
-foreach inst [$block getInsts] { if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops } }
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm QN] getNet]
+    set unused [expr {$output eq "NULL" || ([llength [$output getITerms]] == 1 && ![llength [$output getBTerms]])}]
+    if {[string match spare_* [$inst getName]] && $unused} continue
+    incr scan_flops
+}
 
 proc next_flop {net} {
     foreach iterm [$net getITerms] {

@@ -194,12 +194,35 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # ----------------------------------------------------------------------------
 # Flops off the chains
 # ----------------------------------------------------------------------------
+# Spare flip-flops stay off the chains by plan (specification, section
+# 7.3) while they drive nothing. A spare that a fix has put to use counts
+# like any other register.
+proc unused_spare {inst} {
+    if {![regexp {(^|/)spare_[^/]*$} [get_full_name $inst]]} { return 0 }
+    set pin [output_pin $inst]
+    if {$pin eq ""} { return 1 }
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} { return 1 }
+    set loads 0
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        if {[$pins next] ne $pin} { incr loads }
+    }
+    $pins finish
+    return [expr {$loads == 0}]
+}
+
 set scan_flops 0
 set off_chain  {}
 set plain      0
+set spares     0
 foreach inst [sta::network_leaf_instances] {
     set cell [$inst liberty_cell]
     if {$cell eq "NULL"} continue
+    if {[is_scan_flop $inst] && [unused_spare $inst]} {
+        incr spares
+        continue
+    }
     if {[is_scan_flop $inst]} {
         incr scan_flops
         if {![dict exists $on_chain [get_full_name $inst]]} { lappend off_chain [get_full_name $inst] }
@@ -207,8 +230,8 @@ foreach inst [sta::network_leaf_instances] {
         incr plain
     }
 }
-puts $trace [format "scan flops %d, on chains %d, off chains %d, plain flops %d" \
-    $scan_flops [dict size $on_chain] [llength $off_chain] $plain]
+puts $trace [format "scan flops %d, on chains %d, off chains %d, plain flops %d, spare flops %d" \
+    $scan_flops [dict size $on_chain] [llength $off_chain] $plain $spares]
 foreach name [lrange $off_chain 0 9] { puts $trace "off chain $name" }
 if {[llength $off_chain] > 0} { incr failed }
 

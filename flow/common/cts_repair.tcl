@@ -6,6 +6,10 @@
 source flow/common/stage.tcl
 estimate_parasitics -placement
 
+# Spare flip-flops, free for the tree builder until now
+source flow/common/spares.tcl
+puts "Spares: [spare_flops_dont_touch] spare flip-flops set dont-touch"
+
 # The mean clock arrival is taken when the SDC is read, so it is read again
 # with the tree's wires estimated.
 source flow/common/constraints.tcl

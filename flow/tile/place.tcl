@@ -32,8 +32,10 @@ repair_setup_lvt_first $setup_margin
 # depends on where the tree puts the port registers against the mean.
 
 # ----------------------------------------------------------------------------
-# Legal placement
+# Spare cells, then legal placement
 # ----------------------------------------------------------------------------
+puts "Place: before the spares, worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+source flow/tile/spares.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -100,6 +100,23 @@ set feedthrough_output_cell INVx4_ASAP7_75t_L
 set feedthrough_inset       0.3
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spare_cluster {
+    {flop  SDFHx1_ASAP7_75t_L  2}
+    {nand2 NAND2x1_ASAP7_75t_L 2}
+    {nor2  NOR2x1_ASAP7_75t_L  2}
+    {ao21  AO21x1_ASAP7_75t_L  1}
+    {oa21  OA21x2_ASAP7_75t_L  1}
+    {xor2  XOR2x1_ASAP7_75t_L  2}
+    {ao22  AO22x1_ASAP7_75t_L  2}
+    {inv   INVx1_ASAP7_75t_L   4}
+    {buf   BUFx2_ASAP7_75t_L   1}
+}
+set spare_columns        2
+set spare_rows           4
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The platform estimates clock wires at 51 ohm/um, while M5 has about 19,

@@ -179,6 +179,11 @@ detailed_placement
 estimate_parasitics -placement
 puts "Place: before timing repair, worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Spare cells, placed before the last legalization
+puts "Place: before the spares, worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+source flow/top/spares.tcl
+
 # Hold waits for the clock trees: with ideal clocks here, the tiles' views
 # already hold their own insertion while the strip's registers hold none.
 join_strip

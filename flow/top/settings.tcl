@@ -96,6 +96,35 @@ set port_width           0.024
 set threads              4
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spare_strip_units {
+    loop_filter   {u_strip.u_loop_filter.*}
+    registers     {u_strip.u_registers.*}
+    packet_port   {u_strip.u_packet_port.*}
+    error_sum     {u_strip.u_error_sum.* u_strip.b1_* u_strip.b2_*}
+}
+# The packet port's cluster also holds flip-flops on its own clock.
+set spare_strip_extra {packet_port {{mflop SDFHx1_ASAP7_75t_L 2 mgmt_clk}}}
+set spare_strip_cluster {
+    {flop  SDFHx1_ASAP7_75t_L  2}
+    {nand2 NAND2x1_ASAP7_75t_L 3}
+    {nor2  NOR2x1_ASAP7_75t_L  3}
+    {ao21  AO21x1_ASAP7_75t_L  2}
+    {oa21  OA21x2_ASAP7_75t_L  2}
+    {xor2  XOR2x1_ASAP7_75t_L  2}
+    {ao22  AO22x1_ASAP7_75t_L  2}
+    {inv   INVx1_ASAP7_75t_L   3}
+    {buf   BUFx2_ASAP7_75t_L   2}
+}
+set spare_band_cluster {
+    {nand2 NAND2x1_ASAP7_75t_L 1}
+    {nor2  NOR2x1_ASAP7_75t_L  1}
+    {inv   INVx1_ASAP7_75t_L   2}
+    {buf   BUFx2_ASAP7_75t_L   1}
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # The strip is synthesized in LVT, and repair may swap cells to SLVT as in
