@@ -155,6 +155,17 @@ module rx_timing_packet_port (
   end
 
   // ---------------------------------------------------------------------------
+  // Crossing hold check
+  // ---------------------------------------------------------------------------
+  // The clk side samples the request fields at any point after it sees
+  // request_level, so they must not change at the edge that raises the
+  // level, while it is high, or before the acknowledge has been seen.
+  request_held: assert property (@(posedge mgmt_clk) disable iff (port_reset)
+      !(request_level || ($past(request_level) && ~$past(acknowledge_synced))) ||
+      $stable({request_opcode, request_tag, request_address, request_data}))
+    else $error("request field changed while request_level was high");
+
+  // ---------------------------------------------------------------------------
   // Response words
   // ---------------------------------------------------------------------------
   logic [31:0] response_pending;

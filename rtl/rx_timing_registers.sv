@@ -268,4 +268,14 @@ module rx_timing_registers
     alive_level <= ~crossing_reset;
   end
 
+  // ---------------------------------------------------------------------------
+  // Crossing hold check
+  // ---------------------------------------------------------------------------
+  // The packet port samples the response words on mgmt_clk at any point
+  // while acknowledge_level is high, so they must not change at an edge at
+  // which the level was already high. They load at the edge that raises it.
+  response_held: assert property (@(posedge clk) disable iff (crossing_reset)
+      !$past(acknowledge_level) || ($stable(response_header) && $stable(response_data)))
+    else $error("response word changed while acknowledge_level was high");
+
 endmodule
