@@ -44,7 +44,7 @@ early: $(TILE)/3_place.odb $(TOP)/5_place.odb
 # -----------------------------------------------------------------------------
 # Test command of the README
 # -----------------------------------------------------------------------------
-test: model-test cases-check function four-state-rtl four-state-fails check-views-fails tile-ci top-ci early
+test: model-test cases-check function four-state-rtl four-state-fails crossing-assertions-fail check-views-fails tile-ci top-ci early
 
 # -----------------------------------------------------------------------------
 # Sign-off of every level, outside CI
