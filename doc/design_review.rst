@@ -72,20 +72,39 @@ D13  A single-domain reset  minor    A core reset alone in mid-packet left the  
 2. Mutants that no port shows
 =============================
 
-The sign-off command's mutant draw left the mutants below alive after the
-bench had been given a test for each. Every one was traced through the RTL
-against the specification, and none changes a value at a port of the block,
-so no test of the block can catch it. The RTL is unchanged, and no proof was
-run. They are listed in the next table in the form of the findings above.
+The mutants below survived the sign-off command's mutant draws after the
+bench had been given a test for each. The draws were last run on the RTL of
+release 1.1 with the crossing hold assertions, by ``signoff run
+signoff/rx_timing.toml --only lock,design,bench,coverage,mutants --out
+build/signoff/h_tb_function`` and the same command for
+``signoff/rx_timing_tile.toml`` with ``--out
+build/signoff/h_tb_tile_function``. The block caught 30 of 30 mutants of
+its general draw and 18 of 20 of its control draw, with control mutants 93
+and 102 surviving. The tile caught 27 of 30 and 18 of 20, with general
+mutants 7, 10 and 29 and control mutants 102 and 111 surviving. These are
+the same survivors as before, each of them listed below.
+
+Every survivor was traced through the RTL against the specification. M2 to
+M7 change no value at a port of the block, so no test of the block can
+catch them. M1 changes no port value in a zero-delay simulation either, but
+it breaks the hold rule of the packet crossing, which an assertion in the
+RTL checks in every bench run. The mutant runs read the RTL without its
+assertions, so M1 survives them. The RTL is unchanged, and no proof was
+run. The survivors are listed in the next table in the form of the findings
+above.
 
 ==== ====================== ======== ============================================ ============================================ ========================================
 ID   Title                  Severity Failing case                                 Fix                                          Covered by
 ==== ====================== ======== ============================================ ============================================ ========================================
-M1   Read data loads after  none     Block control mutant 102: execute inverted   None needed. A read may sample its register  bench run packets, every request kind
-     the execution edge              as the load condition of response_data. A    at any clk edge between its last word and    while the loop updates; rx_timing
-                                     read returns its register's value at the     its response, and write and error words are  testbench, section 6
-                                     last clk edge before the packet port takes   held, so no port shows the change. RTL
-                                     the response.                                unchanged.
+M1   Response data reloaded serious  Block control mutant 102: execute inverted   None needed. The RTL holds the word. No port make crossing-assertions-fail (patch
+     while acknowledged              as the load condition of response_data. The  value differs in a zero-delay simulation,    response_data_reload, idle run stops on
+                                     word loads at every clk edge but the         because the port takes the word eight or     response_held); all twelve bench runs
+                                     execution edge, so it changes while          more clk edges after the execution edge,     stop on it on a copy with the change;
+                                     acknowledge_level is high and the packet     when it holds a value that the interface     rx_timing testbench, sections 6 and 7
+                                     port samples it on mgmt_clk as it changes.   allows. The assertion response_held fails on
+                                                                                  the change, but the mutant runs read the RTL
+                                                                                  without assertions, so the mutant survives.
+                                                                                  RTL unchanged.
 M2   Tile 11's valid        none     Block control mutant 93: the clear of        None needed. The block takes out_valid from  bench runs core_reset and resets;
      pipeline kept in reset          stage_valid lost in tile 11 alone. Only that tile 0 and leaves the pin of the other tiles rx_timing testbench, section 6
                                      tile's out_valid differs, for the first      open, and the data stages clear through
