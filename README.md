@@ -161,11 +161,15 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's self-test, checks that the directed cases in
 `tests/cases` match their generator, runs `signoff` on the RTL with the
 bench, coverage and mutants, runs the four-state reset check in Icarus
-(and sees it fail on its bad input), takes the tile and the top through
+(and sees it fail on its bad input), sees the crossing hold assertions of
+the RTL stop the bench on two patched copies of the RTL
+(`make crossing-assertions-fail`), takes the tile and the top through
 placement with their floorplan checks (each seen to fail on its bad inputs),
 and runs `signoff --early` on both levels. Through `.ci/run` on a clean
 clone of commit cd54d14 with an empty home folder it passed in 26 min 7 s,
 on a machine that was also running the scan shift and four-state checks.
+The crossing check came later and adds about 2 min (1 min 45 s alone on
+five cores).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the tile
 first, whose views the top reads), runs `signoff` on each, writes the
