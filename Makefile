@@ -47,7 +47,8 @@ early: $(TILE)/3_place.odb $(TOP)/5_place.odb
 # The function checks and the layout checks share no file, so each runs in a
 # make of its own on its own cores, side by side. The function log is shown
 # once both have ended.
-TEST_FUNCTION      := model-test cases-check function four-state-rtl four-state-fails check-views-fails
+TEST_FUNCTION      := model-test cases-check function four-state-rtl four-state-fails crossing-assertions-fail \
+                      check-views-fails
 TEST_LAYOUT        := tile-ci top-ci early
 TEST_FUNCTION_CPUS ?= 0-5
 TEST_LAYOUT_CPUS   ?= 6-14
@@ -58,7 +59,8 @@ test-layout: $(TEST_LAYOUT)
 
 test:
 	@mkdir -p build
-	@taskset -c $(TEST_FUNCTION_CPUS) $(MAKE) --no-print-directory test-function > build/test_function.log 2>&1 & \
+	@taskset -c $(TEST_FUNCTION_CPUS) $(MAKE) --no-print-directory test-function \
+	    CROSSING_CPUS=$(TEST_FUNCTION_CPUS) > build/test_function.log 2>&1 & \
 	function=$$!; \
 	taskset -c $(TEST_LAYOUT_CPUS) $(MAKE) --no-print-directory test-layout TOP_CPUS=$(TEST_LAYOUT_CPUS); \
 	layout=$$?; \
