@@ -79,8 +79,9 @@ proc swap_round {kind} {
     set db [ord::get_db]
     set corner [expr {$kind eq "max" ? "slow" : "fast"}]
     set candidates {}
+    # find_timing_paths takes the SDC's time unit, the target is in seconds.
     foreach end [find_timing_paths -scenes $corner -path_delay $kind -group_path_count $::eco_paths \
-            -endpoint_path_count 1 -slack_max $::eco_target] {
+            -endpoint_path_count 1 -slack_max [sta::time_sta_ui $::eco_target]] {
         foreach pin [[$end path] pins] {
             set cell [sta::sta_to_db_inst [$pin instance]]
             if {$cell ne "NULL" && [lsearch -exact $candidates $cell] < 0} { lappend candidates $cell }
