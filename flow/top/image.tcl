@@ -11,9 +11,9 @@ set dbu   [$block getDbUnitsPerMicron]
 proc um {value} { return [format %.3f [expr {double($value) / $::dbu}]] }
 proc box_um {box} { return "[um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]" }
 
-# Kinds: tile, tap, port (port buffers), strip (the fenced group) and band
-# (repair and hold buffers outside the fence).
-set counts [dict create tile 0 strip 0 port 0 band 0 tap 0]
+# Kinds: tile, tap, port (port buffers), spare (spare cells), strip (the
+# fenced group) and band (repair and hold buffers outside the fence).
+set counts [dict create tile 0 strip 0 port 0 band 0 tap 0 spare 0]
 set out [open $build/${stage}_boxes.txt w]
 puts $out "# kind name x0 y0 x1 y1 in um, written by flow/top/image.tcl from $build/$stage.odb"
 puts $out "die - [box_um [$block getDieArea]]"
@@ -23,6 +23,8 @@ foreach inst [$block getInsts] {
         set kind tile
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
         set kind tap
+    } elseif {[string match spare_* [$inst getName]]} {
+        set kind spare
     } else {
         set kind [expr {[$inst getGroup] ne "NULL" ? "strip" : "band"}]
         foreach iterm [$inst getITerms] {

@@ -16,6 +16,7 @@ STYLE = {
     "band":  ("#2e9e4f", "#2e9e4f"),
     "port":  ("#8e44ad", "#8e44ad"),
     "strip": ("#e67e22", "#e67e22"),
+    "spare": ("#d62728", "#d62728"),
     "die":   (None, "#000000"),
     "text":  (None, "#1a1a1a"),
 }
@@ -24,6 +25,7 @@ LEGEND = [
     ("strip", "strip cells"),
     ("port", "port buffers"),
     ("band", "repair and hold buffers outside the strip"),
+    ("spare", "spare cells"),
     ("tap", "taps"),
 ]
 
