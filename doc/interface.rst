@@ -275,7 +275,23 @@ value above it, leaves the word unlimited. L = 0 holds the word at 0. Since
 only bits 15:0 are kept, a write of 0x00010000 sets L = 0. The word itself
 saturates at 0x7FFF, so L = 0x7FFF limits the negative side only.
 
-5. Tile ports
+5. Release history
+==================
+
+This document describes release 1.2. The ports and registers of the
+releases differ as the next table shows.
+
+======= =====================================================================
+Release Difference at the ports
+======= =====================================================================
+1.0.1   no FREQ_LIMIT and no STATUS.LIMITED, a request to 0x09 is answered
+        with an error, ``freq_word`` changes just after edge t+8
+1.1     FREQ_LIMIT and STATUS.LIMITED, ``freq_word`` registered once more
+        and changing just after edge t+9
+1.2     as release 1.1
+======= =====================================================================
+
+6. Tile ports
 =============
 
 Every tile ``rx_timing_tile`` has the ports below. The prefix names the edge on
@@ -324,7 +340,7 @@ Feedthroughs contain buffers only: ``outer_ft_out`` equals ``inner_ft_in``,
 ``inner_phase_in``, and slot j+1 of ``inner_error_out`` equals slot j of
 ``outer_error_in``.
 
-5.1 Pin alignment
+6.1 Pin alignment
 -----------------
 
 All sixteen tiles are one layout, placed R0 west of the strip and MY east of

@@ -66,7 +66,7 @@ proc bus_width {name} {
 }
 
 # Each east (inner) pin and the west (outer) pin it meets, as listed in the
-# rx_timing interface, section 5.1. Slot 7 of the error chain has no partner.
+# rx_timing interface, section 6.1. Slot 7 of the error chain has no partner.
 set pairs {}
 foreach {east west} {inner_xchg_out outer_xchg_in inner_xchg_in outer_xchg_out inner_ft_out outer_ft_in
                      inner_ft_in outer_ft_out inner_error_out outer_error_in inner_phase_in outer_phase_out} {
