@@ -435,9 +435,11 @@ about 6 um and a south band of about 4 um, both with standard-cell rows for the
 port buffers and the clock tree. The channels between tiles, and between tiles
 and the strip, are 4 um wide against a limit of 8 um, have no rows and are
 routed straight across at the pin heights. The strip is a region of top-level
-rows about 20 um wide, set by its 109 north-edge ports rather than by its
-6,700 cells. The die is then 988.0 um wide and 110.7 um tall (run record
-top-place). Block ports sit on the die edge directly
+rows sized from its synthesized cell area, with a quarter more for scan,
+repair and the tree, and at least 20 um wide for its 109 north-edge ports.
+Its 7,089 cells (910.5 um2) give 20.574 um, and the die is 988.584 um wide
+and 110.7 um tall (run record release-1.2-1). With the 6,568 cells of
+release 1.0.1 the strip was 20.04 um and the die 988.008 um. Block ports sit on the die edge directly
 above or below the tile pins they feed, with one port buffer each in the band.
 The strip's north edge carries ``freq_word``, ``mgmt_*``, the clocks, resets
 and scan ports.
@@ -571,8 +573,9 @@ add 19.94 um2 to the tile, 0.66% of its synthesized area. The tile's
 starting utilization is 57.47% without spares and 57.85% with them, against
 the target of 58%. At the top they add 23.34 um2, 12.13 um2 of it in the
 bands and 11.21 um2 in the strip, 1.2% of the strip's synthesized area of
-910.5 um2. Neither outline changes, so the tile stays at 5,623.8 um2 of its
-5,650 um2 goal and the block at 109,372 um2 of its 110,500 um2 goal.
+910.5 um2. The spares change neither outline, so the tile stays at 5,623.8 um2 of its
+5,650 um2 goal. The block grows to 109,436 um2 of its 110,500 um2 goal,
+because the strip's logic grew with the frequency limit.
 ``scripts/check_spares.tcl`` checks both levels' databases against this
 section: count and type, tied inputs, unloaded outputs, clocks, supplies and
 reach.
@@ -743,8 +746,10 @@ flip-flops outside the chains, and the two-flop crossing synchronizers stay
 out too, so that no chain ends on a first stage. The clock gates' test
 enables are driven by ``scan_enable``, so every gated register shifts. The
 tile's chains hold 508 or 509 flip-flops each, the top's chains 0 to 7 hold
-4,064 to 4,072 through eight tiles, chain 8 holds the strip's 790 ``clk``
-flip-flops and chain 9 its 124 ``mgmt_clk`` flip-flops.
+4,064 to 4,072 through eight tiles, chain 8 holds the strip's 823 ``clk``
+flip-flops (790 before the frequency limit) and chain 9 its 124
+``mgmt_clk`` flip-flops. The spare flip-flops of section 7.3 are on no
+chain.
 
 10. Verification
 ================

@@ -19,6 +19,7 @@ puts $out "# kind name x0 y0 x1 y1 in um, written by flow/top/image.tcl from $bu
 puts $out "die - [box_um [$block getDieArea]]"
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER} || [string match FILLER* [$inst getName]]} continue
     if {[$master isBlock]} {
         set kind tile
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
