@@ -152,8 +152,7 @@ L1   Clip in front of the   serious  A comparison and a multiplexer between the 
                                      trial at global routing read -296 ps.
 L2   Hold decision one      moderate L = 3000, KFP 31, KFI 0, acc -2560: the hold The lag is stated with its bound of one acc   model checks in model/test_model.py;
      update late                     decision reads the freq of the previous      step, 2^(23-KFI) LSB of the word, below 1    cases limit_mid, limit_zero, limit_top
-                                                                                                                               bit-exact against the model
-                                     update, so the integrator takes one step     LSB at the reset KFI. Deciding on the new
+                                     update, so the integrator takes one step     LSB at the reset KFI. Deciding on the new    bit-exact against the model
                                      into the limit and the word leaves it one    freq would put the comparison behind the
                                      update late, against text that said no step  word's adder, which has no time left.
                                      is taken.

@@ -6,27 +6,75 @@ rx_timing integration notes
 ========
 
 rx_timing is one row of sixteen identical hardened tiles (``rx_timing_tile``)
-around a control strip of top-level logic. The die is 988.008 um wide and
-110.7 um tall, 109,372.5 um2 (run closing-2). Tiles 0 to 7 are placed R0
+around a control strip of top-level logic. The die is 988.584 um wide and
+110.7 um tall, 109,436.3 um2 (run release-1.2-1). Tiles 0 to 7 are placed R0
 west of the strip and tiles 15 to 8 MY east of it, so tile 8 sits at the east
 end of the row. Every tile is 55.992 um wide and 100.44 um tall, and the
-channels between tiles, and between tiles and the strip, are 4.008 um wide.
+channels between tiles are 4.008 um wide, and those on either side of the
+strip 4.026 um (west) and 4.032 um (east).
 A south band of 4.224 um and a north band of 6.036 um hold the port buffers
 and the top clock tree. The block should be placed under the dispersion
 equalizer, with the ADC interface on its south side, because every sample
 port lies on the south edge below the tile that uses it and every
 interpolated-sample and bin port on the north edge above its tile.
 
-The placement in the block of run closing-2 is given in the next table,
+The placement in the block of run release-1.2-1 is given in the next table,
 as the lower-left corner of each instance's box in the die's frame.
 
 ============================ =========== ======================= =======
 Instance                     Orientation x (um)                  y (um)
 ============================ =========== ======================= =======
 ``u_tile_k``, k = 0 to 7     R0          3.984 + 60 k            4.224
-strip (top-level rows)       none        483.984 to 504.024      4.224
-``u_tile_k``, k = 15 to 8    MY          508.032 + 60 (15 - k)   4.224
+strip (top-level rows)       none        484.002 to 504.576      4.224
+``u_tile_k``, k = 15 to 8    MY          508.608 + 60 (15 - k)   4.224
 ============================ =========== ======================= =======
+
+Both levels hold spare cells for a metal-only fix (specification, section
+7.3). No spare is in use in release 1.2, so every one of them is free. Each
+tile holds the nine clusters of the next table, given at the middle of each
+cluster's cells in the tile's own frame (run release-1.2-1). Every cluster
+holds two SDFHx1, two NAND2x1, two NOR2x1, one AO21x1, one OA21x2, two
+XOR2x1, two AO22x1, four INVx1 and one BUFx2 (LVT), tied low through two
+TIELOx1 cells of its own.
+
+====================== ========= =========
+Cluster                x (um)    y (um)
+====================== ========= =========
+``spare_control``      23.6      48.8
+``spare_data_0_0``     10.7      14.2
+``spare_data_0_1``     13.0      38.1
+``spare_data_0_2``     12.9      62.3
+``spare_data_0_3``     15.9      87.6
+``spare_data_1_0``     43.6      14.5
+``spare_data_1_1``     43.3      36.7
+``spare_data_1_2``     42.1      61.8
+``spare_data_1_3``     40.2      92.1
+====================== ========= =========
+
+The top holds four clusters in the strip, each with two SDFHx1 on ``clk``,
+three NAND2x1, three NOR2x1, two each of AO21x1, OA21x2, XOR2x1, AO22x1 and
+BUFx2, and three INVx1. The packet port's cluster also holds two SDFHx1 on
+``mgmt_clk``. They are tied low through two TIELOx1 cells each, three in the
+packet port's. One cluster in each band over each tile holds one NAND2x1,
+one NOR2x1, two INVx1 and one BUFx2. The strip clusters lie at the places
+of the next table in the die's frame (run release-1.2-1), and each band
+cluster on the middle row of its band within the middle half of its tile's
+width.
+
+========================== ========= =========
+Cluster                    x (um)    y (um)
+========================== ========= =========
+``spare_loop_filter``      492.0     20.7
+``spare_error_sum``        495.8     48.5
+``spare_registers``        489.3     75.4
+``spare_packet_port``      489.1     100.3
+========================== ========= =========
+
+Every spare is named ``spare_CLUSTER_TYPE_N`` (for example
+``spare_data_1_2_xor2_1``), its inputs are on the net
+``spare_CLUSTER_low_N`` of its tie cell, and its outputs are open. A fix that
+uses a spare flip-flop also joins its SI and SE to a chain, or the scan
+checks fail on it.
 
 2. Pins
 =======
@@ -108,16 +156,16 @@ table.
 ============ ========= ================================= ====================================
 Level        Limit     Measured                          Run
 ============ ========= ================================= ====================================
-tile         0.5%      0.199%                            closing-2, sign-off
-top level    2.5%      1.533% VDD, 1.519% VSS, tile 8    closing-2, sign-off
+tile         0.5%      0.201%                            release-1.2-1, sign-off
+top level    2.5%      1.568% VDD, 1.534% VSS, tile 8    release-1.2-1, sign-off
 ============ ========= ================================= ====================================
 
 4.3 Power
 ---------
 
-Standard-cell power at TT is 289.2 mW under the sustained workload and
-13.9 mW when idle (4.81%), clock trees of both levels included, on the final
-netlists of run closing-2 with the activity of the
+Standard-cell power at TT is 290.3 mW under the sustained workload and
+14.6 mW when idle (5.05%), clock trees of both levels included, on the final
+netlists of run release-1.2-1 with the activity of the
 testbench. The method and the split by level are given in the document
 *rx_timing idle against full-load power* (section 7).
 
@@ -137,21 +185,22 @@ the packet port's host on ``mgmt_clk``. The delivered SDC files set each
 port delay against the clock pin of the register nearest that mean, one pin
 a delay corner (section 10.2).
 
-The mean arrivals measured by sign-off of run closing-2 are given in the
+The mean arrivals measured by sign-off of run release-1.2-1 are given in the
 next table. They are taken over the strip's registers, which the top tree
 balances to the tiles' registers at SS.
 
 ============== ============ ============ ============
 Clock          SS (ps)      TT (ps)      FF (ps)
 ============== ============ ============ ============
-``clk``        454          352          295
-``mgmt_clk``   99           72           58
+``clk``        455          352          293
+``mgmt_clk``   88           65           52
 ============== ============ ============ ============
 
 On the extracted block of the same run, the H-tree delivered ``clk`` to the
-tiles' clock pins 269.1 to 273.2 ps after the port at SS (the middle of early
+tiles' clock pins 269.0 to 273.5 ps after the port at SS (the middle of early
 and late arrival, ``build/top/7_3_eco_trim.txt``), and the tile's own tree
-has a mean latency of 200.5 ps at SS (the tile's sign-off in run closing-2).
+has a mean latency of 200.6 ps at SS (the tile's sign-off in run
+release-1.2-1).
 
 5.2 Tolerance
 -------------
@@ -240,8 +289,9 @@ block has ten chains of SDFH scan flip-flops. The cell has only an inverting
 output, so each chain inverts its data once per flip-flop, and the expected
 pattern follows from the chain's length. The reset synchronizers and the
 two-flop crossing synchronizers are on no chain. The chains are listed in the
-next table. The lengths follow from the tile of run tile-final 7 (four chains
-of 508, 509, 509 and 509 flip-flops) and the strip of run closing-2.
+next table. The lengths follow from the tile (four chains of 508, 509, 509
+and 509 flip-flops) and the strip of run release-1.2-1. The spare
+flip-flops (section 1) are on no chain.
 
 ======= ========== ============================== ================
 Chain   Clock      Path                           Flip-flops
@@ -257,14 +307,16 @@ Chain   Clock      Path                           Flip-flops
 9       mgmt_clk   strip                          124
 ======= ========== ============================== ================
 
-Release 1.1 adds 33 flip-flops to chain 8: the frequency limit's register,
-its registered frequency word and STATUS.LIMITED. They sit ahead of the
-register ``u_loop_filter.freq[0]``, so both ends of the chain are unchanged.
+The frequency limit of release 1.1 added 33 flip-flops to chain 8: its
+register, the registered frequency word and STATUS.LIMITED. In release 1.2
+the strip's chain is stitched by location with them, so the order along the
+chain differs from release 1.1's.
 
 Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``. The block holds
-33,474 scan flip-flops in all (33,507 in release 1.1), and a shift through every chain of the final
-netlists of run closing-2 passed with no mismatch. Sign-off of that run
-met setup and hold in the scan shift mode at every corner.
+33,507 scan flip-flops in all (33,474 in release 1.0.1), and a shift
+through every chain of the final netlists of run release-1.2-1 passed with
+no mismatch. Sign-off of that run met setup and hold in the scan shift mode
+at every corner.
 
 10. Hand-off views
 ==================
@@ -273,26 +325,26 @@ met setup and hold in the scan shift mode at every corner.
 ------------
 
 ``make handoff`` writes the views below into ``build/handoff/``, with a
-manifest that gives each file's size, checksum and source. Release 1.0.1's
+manifest that gives each file's size, checksum and source. Release 1.2's
 views were written from the databases and sign-off runs of run
-release-1.0.1, in which both levels are SIGNOFF PASS with the same figures
-as run closing-2. Every block figure in these notes belongs to run closing-2
-unless a section names another. The tile's views are listed in the next
+release-1.2-1, in which both levels are SIGNOFF PASS, and the views check
+passed on them. Every block figure in these notes belongs to run
+release-1.2-1 unless a section names another. The tile's views are listed in the next
 table.
 
 ================================================ ============================================= =============
 File (in ``tile/``)                              Built from                                    Signed off
 ================================================ ============================================= =============
-``rx_timing_tile.lef``                           abstract of the routed tile, used layers      release-1.0.1
+``rx_timing_tile.lef``                           abstract of the routed tile, used layers      release-1.2-1
                                                  blocked whole, M6 straps as supply pins
-``rx_timing_tile_{slow,typical,fast}.lib``       timing model of the routed tile with the      release-1.0.1
+``rx_timing_tile_{slow,typical,fast}.lib``       timing model of the routed tile with the      release-1.2-1
                                                  flow's extraction and propagated clock, at
                                                  SS, TT and FF
-``rx_timing_tile.gds``                           the tile's final GDS                          release-1.0.1
-``rx_timing_tile.v``                             the tile's final netlist                      release-1.0.1
-``rx_timing_tile_nominal.spef``                  sign-off's extraction of that netlist, the    release-1.0.1
+``rx_timing_tile.gds``                           the tile's final GDS                          release-1.2-1
+``rx_timing_tile.v``                             the tile's final netlist                      release-1.2-1
+``rx_timing_tile_nominal.spef``                  sign-off's extraction of that netlist, the    release-1.2-1
                                                  kit's one RC corner
-``rx_timing_tile_{func,shift}_{SS,TT,FF}.sdc``   the tile's constraints, one file a mode and   release-1.0.1
+``rx_timing_tile_{func,shift}_{SS,TT,FF}.sdc``   the tile's constraints, one file a mode and   release-1.2-1
                                                  delay corner
 ================================================ ============================================= =============
 
@@ -301,15 +353,15 @@ The block's views are listed in the next table.
 ================================================ ============================================= ================
 File (in ``block/``)                             Built from                                    Signed off
 ================================================ ============================================= ================
-``rx_timing.lef``                                abstract of the routed block, used layers     release-1.0.1
+``rx_timing.lef``                                abstract of the routed block, used layers     release-1.2-1
                                                  blocked whole, M9 mesh as supply pins
-``rx_timing.gds``                                the block's final GDS, every cell once, with  release-1.0.1
+``rx_timing.gds``                                the block's final GDS, every cell once, with  release-1.2-1
                                                  the sixteen tile instances
-``rx_timing.v``                                  the top netlist, which instantiates           release-1.0.1
+``rx_timing.v``                                  the top netlist, which instantiates           release-1.2-1
                                                  ``rx_timing_tile`` from the tile's netlist
-``rx_timing_nominal.spef``                       sign-off's extraction of the top netlist,     release-1.0.1
+``rx_timing_nominal.spef``                       sign-off's extraction of the top netlist,     release-1.2-1
                                                  the kit's one RC corner
-``rx_timing_{func,shift}_{SS,TT,FF}.sdc``        the block's constraints, one file a mode and  release-1.0.1
+``rx_timing_{func,shift}_{SS,TT,FF}.sdc``        the block's constraints, one file a mode and  release-1.2-1
                                                  delay corner
 ================================================ ============================================= ================
 
@@ -339,18 +391,19 @@ is set against that pin (``-reference_pin``). The pin differs between the
 corners, so a file holds at its own corner only, and a chip timed at SS, TT
 and FF reads the file of each. Both modes use the same pins. A file gives the
 same port slacks with the SPEF read before or after it. The pins of
-release 1.0.1 (run release-1.0.1) are given in the next table.
+release 1.2 (run release-1.2-1) are given in the next table.
 
 ============ ============ ====== ====================================================================
 Level        Clock        Corner Reference pin
 ============ ============ ====== ====================================================================
-tile         ``clk``      SS     ``g_lane[1].g_tributary[1].u_farrow.horner0[4]$_SDFF_PP0_/CLK``
-tile         ``clk``      TT     ``g_lane[1].g_tributary[3].u_farrow.horner2_a1[4]$_SDFF_PP0_/CLK``
-tile         ``clk``      FF     ``g_lane[0].g_tributary[1].u_farrow.coefficient_a2[2]$_SDFF_PP0_/CLK``
-block        ``clk``      SS     ``u_strip.u_error_sum.slot[0][43]$_SDFF_PP0_/CLK``
-block        ``clk``      TT     ``u_strip.u_registers.data[24]$_SDFFE_PP0P_/CLK``
-block        ``clk``      FF     ``u_strip.u_error_sum.slot[3][7]$_SDFF_PP0_/CLK``
-block        ``mgmt_clk`` all    ``u_strip.u_packet_port.response_pending[31]$_SDFFE_PP0P_/CLK``
+tile         ``clk``      SS     ``g_lane[0].g_tributary[3].u_farrow.coefficient_a2[4]$_SDFF_PP0_/CLK``
+tile         ``clk``      TT     ``g_lane[1].g_tributary[0].u_farrow.horner1[12]$_SDFF_PP0_/CLK``
+tile         ``clk``      FF     ``centre_data[41]$_SDFF_PP0_/CLK``
+block        ``clk``      SS     ``u_strip.u_error_sum.slot[0][27]$_SDFF_PP0_/CLK``
+block        ``clk``      TT     ``u_strip.u_error_sum.slot[1][34]$_SDFF_PP0_/CLK``
+block        ``clk``      FF     ``u_strip.u_registers.freq_limit[3]$_SDFFE_PP0P_/CLK``
+block        ``mgmt_clk`` SS     ``u_strip.u_packet_port.response_pending[2]$_SDFFE_PP0P_/CLK``
+block        ``mgmt_clk`` TT, FF ``u_strip.u_packet_port.request_data[3]$_SDFFE_PP0P_/CLK``
 ============ ============ ====== ====================================================================
 
 The block's pins are registers of the strip, since the mean arrival is taken
@@ -432,24 +485,23 @@ the Liberty files and the reference pins of each session are read.
 11. Open items
 ==============
 
-Release 1.0.1 has no open item. Both levels are SIGNOFF PASS in run
-closing-2 and again in the release runs of release 1.0.1
-(``runs/release-1.0.1.rst``), and the project's own checks passed on both,
-flat timing included (92.0 ps of skew across the block, 49.3 ps in the
-worst tile, run closing-2). Release 1.1 (commit 9e250f1) is SIGNOFF PASS
-at the tile, the block and the ECO configuration in one ``make signoff``
-from a clean clone of that commit (run release-1.1-5), and the project's own
-checks passed on both releases in that run. The ECO block's hand-off views
-are written by ``make eco-own-checks`` into ``build/eco/handoff`` and
-checked there. The weaknesses that integration should know are listed in
+Release 1.2 has SIGNOFF PASS at both levels in run release-1.2-1, and every
+own check of that run passed except flat timing and the pin order check,
+whose committed table was release 1.1's and has since been regenerated.
+Releases 1.0.1 and 1.1 are signed off (runs closing-2, release-1.0.1 and
+release-1.1-5). The weaknesses that integration should know are listed in
 the next table.
 
 ============================ ==============================================
 Item                         State
 ============================ ==============================================
-thin slack                   setup +1.47 ps and hold +0.28 ps in the tile,
-                             setup +0.95 ps and hold +2.8 ps at the top,
-                             +2.6 ps of hold in flat timing at FF
+flat timing                  setup -2.1 ps at SS on the ``adc_valid``
+                             broadcast to tile 8, which the block's
+                             sign-off reads with +7.0 ps or more from the
+                             tile's view (``signoff/pending``)
+thin slack                   setup +1.63 ps in the tile, hold +2.14 ps at
+                             the top (sign-off), +2.1 ps of hold in flat
+                             timing at FF
 SDC per delay corner         the port delays refer to sign-off's reference
                              pin of each corner, so each corner has its own
                              file (section 10.2)
@@ -460,9 +512,4 @@ scan shift timing            the shift files time the ports only with
 one RC corner                the kit has one set of extraction rules, so
                              SS and FF were timed on the same nominal
                              parasitics, with no RC spread (section 10.3)
-release 1.1                  on the final ECO database sign-off's timing
-                             reads setup +4.4 ps at SS and hold +1.8 ps at
-                             FF, 1 ps less hold than release 1.0.1, and
-                             flat timing +0.3 ps of hold at FF (run
-                             release-1.1-5)
 ============================ ==============================================

@@ -76,4 +76,12 @@ release-     make        +4.4      0         +1.8      0          0      strip, 
 release-     make        +4.4      0         +1.8      0          0      strip, 551   make signoff, clean clone of 9e250f1: tile,
 1.1-5        signoff                                                     ECO cells    block and ECO SIGNOFF PASS, own checks of
                                                                                       both releases pass; release 1.1 signed off
+release-1.2  tile GDS,   +1.63     0         +2.22     0          0      3,577 (tile) stage by stage in the working folder:
+trial        block route                                                              spare flip-flops unclocked (early run),
+                                                                                      ECO paths gathered in seconds; both
+                                                                                      fixed, tile SIGNOFF PASS
+release-     make        +6.97     0         +2.14     0          0      3,577,       make signoff, clean clone of c7254bf:
+1.2-1        signoff                                                     1,481 (top)  SIGNOFF PASS at both levels; own checks
+                                                                                      fail on the stale pin order table and
+                                                                                      flat setup -2.1 ps (adc_valid to tile 8)
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================
