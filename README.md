@@ -71,7 +71,7 @@ checkout of that commit.
 |---|---|---|---|
 | 1.0.1 | cd54d14 | both levels, hand-off views and their checks | runs closing-2 and release-1.0.1 |
 | 1.1 | 9e250f1 | frequency limit as a functional ECO on release 1.0.1's routed block | run release-1.1-5 |
-| 1.2 | c7254bf (flow), later records | the limit in the sources, spare cells, both levels rebuilt on all layers | not yet: run release-1.2-1 has SIGNOFF PASS at both levels, two own checks failed |
+| 1.2 | not yet named: run release-1.2-1 built c7254bf, and 41dd72a adds its pin order table | the limit in the sources, spare cells, both levels rebuilt on all layers | not yet: run release-1.2-1 has SIGNOFF PASS at both levels, two own checks failed |
 
 Release 1.2 has the RTL of release 1.1, with hold assertions on the packet
 crossing added for the bench. The changes since release 1.1 are listed in
