@@ -253,8 +253,15 @@ neighbouring tiles' clock difference (7.7 ps at most) are as in release
 8. Not run or not checked
 =========================
 
-``signoff run --release`` was not run at either level, and the hand-off
-views were not compared with release 1.1's. The own checks did not run
+``signoff run --release`` was run afterwards on the same databases, with
+the pending list of commit 17a8e0b, and read::
+
+    SIGNOFF PASS rx_timing_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS rx_timing: 31 passed; not applicable: frozen, antenna, rebuilt
+
+with every configured fault caught and the record check passing against
+the rows that the run wrote. The hand-off views were not compared with
+release 1.1's. The own checks did not run
 again after the pin order table was committed, except the pin order check
 itself. The block's cells were not counted on release 1.1's database by the
 same check, so the table gives release 1.0.1's count (run closing-2).

@@ -137,7 +137,8 @@ Verilator, Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS from
   OCV back in the top flow's budget for `adc_valid`.
 - A clean `make signoff` with every own check passing is still to be run
   on the commit that holds the regenerated pin order table.
-- `signoff run --release` has not been run on release 1.2.
+- `signoff run --release` passed at both levels on the databases of run
+  release-1.2-1; it does not run the project's own checks.
 - Mutants 93 and 102 of the block and five of the tile survive the bench
   (design review, section 2). Mutant 102 breaks the packet crossing's hold
   rule, which an assertion in the RTL catches in every bench run, but the
