@@ -65,6 +65,15 @@ set_input_delay  {*}$outside -max 450 [get_ports adc_*]
 set_input_delay  {*}$outside -min [expr {-$input_hold_padding}] [get_ports adc_*]
 set_input_delay  {*}$outside -max 550 [get_ports bin_*]
 set_input_delay  {*}$outside -min [expr {-$input_hold_padding}] [get_ports bin_*]
+
+# adc_valid is the one input that the block broadcasts to every tile. Its
+# buffers along half the row take about 240 ps at SS to the end tiles, so
+# the tile gets what is left of the cycle. At FF they delay it by 19 ps or
+# more before the tiles next to the strip, which covers the strip's lead,
+# so it takes no hold padding in the tile.
+set broadcast_delay 240
+set_input_delay  {*}$outside -max [expr {400 + $broadcast_delay}] [get_ports adc_valid]
+set_input_delay  {*}$outside -min 0 [get_ports adc_valid]
 set_output_delay {*}$outside -max 500 [get_ports out_*]
 set_output_delay {*}$outside -min 0   [get_ports out_*]
 

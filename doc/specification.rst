@@ -711,6 +711,7 @@ in the next table as the internal delay that the tile may use.
 Ports                          Setup, SS (ps)   Hold, FF (ps)
 ============================== ================ ================
 ``adc_*`` to A register        520              35
+``adc_valid`` to its registers 330              0
 ``bin_*`` to bin register      420              35
 out register to ``out_*``      470              0
 S, early, error slot 0 launch  145              40
@@ -718,12 +719,22 @@ pin to R or phase register     220              40
 feedthrough, pin to pin        60               0
 ============================== ================ ================
 
-The first three rows are the period less the block's port delay, the setup
+The rows of the samples, the bins and the outputs are the period less the
+block's port delay, the setup
 uncertainty and 50 ps for the port buffer and band route. The sample and bin
 inputs keep 35 ps of hold padding inside the tile, because the block balances
 its strip to the tiles at SS, where the strip's clock and so the block's input
 delays come about 10 ps before the tiles' registers at FF, and the padding
 also covers the late derate on the tiles' 300 ps of insertion.
+
+``adc_valid`` is the one input that the block buffers to all sixteen tiles.
+The buffers take about 240 ps at SS to the tiles at the row's ends (run
+release-1.2-1), so its row gives the tile the period less the port delay,
+the setup uncertainty and 240 ps. At FF they delay it by at least 19 ps
+before the tiles next to the strip, which covers the strip's lead, so it
+takes no hold padding in the tile. With 35 ps of padding, as the samples
+have, the tile's hold buffers took about 170 ps of the valid bit's path at
+SS, and flat timing missed setup by 2.1 ps at tile 8 in that run.
 
 The same balance sets the hold of the short links from tiles 7 and 15 into
 the strip's link registers, which missed by up to 3.6 ps at sign-off and
