@@ -348,6 +348,15 @@ File (in ``tile/``)                              Built from                     
                                                  delay corner
 ================================================ ============================================= =============
 
+The tile's timing views hold no on-chip variation. OpenSTA's
+``write_timing_model`` leaves the SDC's 5% derates out of every arc (the tile of run
+release-1.2-1 gave the same slow view with and without them), so a check at a
+tile input in a top timed on the views misses 5% of the tile's own data and
+clock paths, 20 to 30 ps on ``adc_valid``. A top that is timed on the views
+must keep that margin on the tiles' inputs, or be timed flat with the
+tiles' netlist and SPEF (``make flat-timing``). The views' output arcs are
+delays, to which the top's derates apply.
+
 The block's views are listed in the next table.
 
 ================================================ ============================================= ================
@@ -407,7 +416,10 @@ block        ``mgmt_clk`` TT, FF ``u_strip.u_packet_port.request_data[3]$_SDFFE_
 ============ ============ ====== ====================================================================
 
 The block's pins are registers of the strip, since the mean arrival is taken
-over the block's own registers and leaves the tiles out.
+over the block's own registers and leaves the tiles out. Flat timing takes
+the mean over every register, the tiles' included, and its SS reference pin
+came 11.4 ps after the block's in run release-1.2-1, so every block input
+delay counts from a later edge there.
 
 Sign-off reads the kit's Liberty with its own copies of the sequential cells,
 which drop the conditions on the clock gates' clock arcs. With the kit's

@@ -720,12 +720,12 @@ feedthrough, pin to pin        60               0
 ============================== ================ ================
 
 The rows of the samples, the bins and the outputs are the period less the
-block's port delay, the setup
-uncertainty and 50 ps for the port buffer and band route. The sample and bin
-inputs keep 35 ps of hold padding inside the tile, because the block balances
-its strip to the tiles at SS, where the strip's clock and so the block's input
-delays come about 10 ps before the tiles' registers at FF, and the padding
-also covers the late derate on the tiles' 300 ps of insertion.
+block's port delay, the setup uncertainty and 50 ps for the port buffer and
+band route. The sample and bin inputs keep 35 ps of hold padding inside the
+tile, because the block balances its strip to the tiles at SS, where the
+strip's clock and so the block's input delays come about 10 ps before the
+tiles' registers at FF, and the padding also covers the late derate on the
+tiles' 300 ps of insertion.
 
 ``adc_valid`` is the one input that the block buffers to all sixteen tiles.
 The buffers take about 240 ps at SS to the tiles at the row's ends (run

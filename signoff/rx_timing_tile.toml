@@ -35,8 +35,13 @@ load_ff = 3
 
 # Samples and bins: 35 ps of hold padding at FF
 [[timing.port]]
-name     = ["adc_*"]
+name     = ["adc_xi*", "adc_xq*", "adc_yi*", "adc_yq*"]
 input_ns = [-0.035, 0.450]
+
+# Valid bit: the block's broadcast takes 240 ps at SS and carries its hold
+[[timing.port]]
+name     = ["adc_valid"]
+input_ns = [0.0, 0.640]
 
 [[timing.port]]
 name     = ["bin_*"]
