@@ -7,7 +7,7 @@ rx_timing integration notes
 
 rx_timing is one row of sixteen identical hardened tiles (``rx_timing_tile``)
 around a control strip of top-level logic. The die is 988.584 um wide and
-110.7 um tall, 109,436.3 um2 (run release-1.2-1). Tiles 0 to 7 are placed R0
+110.7 um tall, 109,436.3 um2 (run release-1.2-3). Tiles 0 to 7 are placed R0
 west of the strip and tiles 15 to 8 MY east of it, so tile 8 sits at the east
 end of the row. Every tile is 55.992 um wide and 100.44 um tall, and the
 channels between tiles are 4.008 um wide, and those on either side of the
@@ -18,7 +18,7 @@ equalizer, with the ADC interface on its south side, because every sample
 port lies on the south edge below the tile that uses it and every
 interpolated-sample and bin port on the north edge above its tile.
 
-The placement in the block of run release-1.2-1 is given in the next table,
+The placement in the block of run release-1.2-3 is given in the next table,
 as the lower-left corner of each instance's box in the die's frame.
 
 ============================ =========== ======================= =======
@@ -32,7 +32,7 @@ strip (top-level rows)       none        484.002 to 504.576      4.224
 Both levels hold spare cells for a metal-only fix (specification, section
 7.3). No spare is in use in release 1.2, so every one of them is free. Each
 tile holds the nine clusters of the next table, given at the middle of each
-cluster's cells in the tile's own frame (run release-1.2-1). Every cluster
+cluster's cells in the tile's own frame (run release-1.2-3). Every cluster
 holds two SDFHx1, two NAND2x1, two NOR2x1, one AO21x1, one OA21x2, two
 XOR2x1, two AO22x1, four INVx1 and one BUFx2 (LVT), tied low through two
 TIELOx1 cells of its own.
@@ -57,7 +57,7 @@ BUFx2, and three INVx1. The packet port's cluster also holds two SDFHx1 on
 ``mgmt_clk``. They are tied low through two TIELOx1 cells each, three in the
 packet port's. One cluster in each band over each tile holds one NAND2x1,
 one NOR2x1, two INVx1 and one BUFx2. The strip clusters lie at the places
-of the next table in the die's frame (run release-1.2-1), and each band
+of the next table in the die's frame (run release-1.2-3), and each band
 cluster on the middle row of its band within the middle half of its tile's
 width.
 
@@ -65,9 +65,9 @@ width.
 Cluster                    x (um)    y (um)
 ========================== ========= =========
 ``spare_loop_filter``      492.0     20.7
-``spare_error_sum``        495.8     48.5
-``spare_registers``        489.3     75.4
-``spare_packet_port``      489.1     100.3
+``spare_error_sum``        495.8     48.6
+``spare_registers``        489.3     75.3
+``spare_packet_port``      489.1     100.2
 ========================== ========= =========
 
 Every spare is named ``spare_CLUSTER_TYPE_N`` (for example
@@ -156,16 +156,16 @@ table.
 ============ ========= ================================= ====================================
 Level        Limit     Measured                          Run
 ============ ========= ================================= ====================================
-tile         0.5%      0.201%                            release-1.2-1, sign-off
-top level    2.5%      1.568% VDD, 1.534% VSS, tile 8    release-1.2-1, sign-off
+tile         0.5%      0.200% VSS, 0.191% VDD            release-1.2-3, sign-off
+top level    2.5%      1.570% VDD, 1.536% VSS, tile 8    release-1.2-3, sign-off
 ============ ========= ================================= ====================================
 
 4.3 Power
 ---------
 
-Standard-cell power at TT is 290.3 mW under the sustained workload and
-14.6 mW when idle (5.05%), clock trees of both levels included, on the final
-netlists of run release-1.2-1 with the activity of the
+Standard-cell power at TT is 290.4 mW under the sustained workload and
+14.7 mW when idle (5.05%), clock trees of both levels included, on the final
+netlists of run release-1.2-3 with the activity of the
 testbench. The method and the split by level are given in the document
 *rx_timing idle against full-load power* (section 7).
 
@@ -185,7 +185,7 @@ the packet port's host on ``mgmt_clk``. The delivered SDC files set each
 port delay against the clock pin of the register nearest that mean, one pin
 a delay corner (section 10.2).
 
-The mean arrivals measured by sign-off of run release-1.2-1 are given in the
+The mean arrivals measured by sign-off of run release-1.2-3 are given in the
 next table. They are taken over the strip's registers, which the top tree
 balances to the tiles' registers at SS.
 
@@ -197,10 +197,10 @@ Clock          SS (ps)      TT (ps)      FF (ps)
 ============== ============ ============ ============
 
 On the extracted block of the same run, the H-tree delivered ``clk`` to the
-tiles' clock pins 269.0 to 273.5 ps after the port at SS (the middle of early
+tiles' clock pins 268.2 to 272.6 ps after the port at SS (the middle of early
 and late arrival, ``build/top/7_3_eco_trim.txt``), and the tile's own tree
-has a mean latency of 200.6 ps at SS (the tile's sign-off in run
-release-1.2-1).
+has a mean latency of 200.9 ps at SS (the tile's sign-off in run
+release-1.2-3).
 
 5.2 Tolerance
 -------------
@@ -290,7 +290,7 @@ output, so each chain inverts its data once per flip-flop, and the expected
 pattern follows from the chain's length. The reset synchronizers and the
 two-flop crossing synchronizers are on no chain. The chains are listed in the
 next table. The lengths follow from the tile (four chains of 508, 509, 509
-and 509 flip-flops) and the strip of run release-1.2-1. The spare
+and 509 flip-flops) and the strip of run release-1.2-3. The spare
 flip-flops (section 1) are on no chain.
 
 ======= ========== ============================== ================
@@ -314,7 +314,7 @@ chain differs from release 1.1's.
 
 Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``. The block holds
 33,507 scan flip-flops in all (33,474 in release 1.0.1), and a shift
-through every chain of the final netlists of run release-1.2-1 passed with
+through every chain of the final netlists of run release-1.2-3 passed with
 no mismatch. Sign-off of that run met setup and hold in the scan shift mode
 at every corner.
 
@@ -327,24 +327,24 @@ at every corner.
 ``make handoff`` writes the views below into ``build/handoff/``, with a
 manifest that gives each file's size, checksum and source. Release 1.2's
 views were written from the databases and sign-off runs of run
-release-1.2-1, in which both levels are SIGNOFF PASS, and the views check
+release-1.2-3, in which both levels are SIGNOFF PASS, and the views check
 passed on them. Every block figure in these notes belongs to run
-release-1.2-1 unless a section names another. The tile's views are listed in the next
+release-1.2-3 unless a section names another. The tile's views are listed in the next
 table.
 
 ================================================ ============================================= =============
 File (in ``tile/``)                              Built from                                    Signed off
 ================================================ ============================================= =============
-``rx_timing_tile.lef``                           abstract of the routed tile, used layers      release-1.2-1
+``rx_timing_tile.lef``                           abstract of the routed tile, used layers      release-1.2-3
                                                  blocked whole, M6 straps as supply pins
-``rx_timing_tile_{slow,typical,fast}.lib``       timing model of the routed tile with the      release-1.2-1
+``rx_timing_tile_{slow,typical,fast}.lib``       timing model of the routed tile with the      release-1.2-3
                                                  flow's extraction and propagated clock, at
                                                  SS, TT and FF
-``rx_timing_tile.gds``                           the tile's final GDS                          release-1.2-1
-``rx_timing_tile.v``                             the tile's final netlist                      release-1.2-1
-``rx_timing_tile_nominal.spef``                  sign-off's extraction of that netlist, the    release-1.2-1
+``rx_timing_tile.gds``                           the tile's final GDS                          release-1.2-3
+``rx_timing_tile.v``                             the tile's final netlist                      release-1.2-3
+``rx_timing_tile_nominal.spef``                  sign-off's extraction of that netlist, the    release-1.2-3
                                                  kit's one RC corner
-``rx_timing_tile_{func,shift}_{SS,TT,FF}.sdc``   the tile's constraints, one file a mode and   release-1.2-1
+``rx_timing_tile_{func,shift}_{SS,TT,FF}.sdc``   the tile's constraints, one file a mode and   release-1.2-3
                                                  delay corner
 ================================================ ============================================= =============
 
@@ -362,15 +362,15 @@ The block's views are listed in the next table.
 ================================================ ============================================= ================
 File (in ``block/``)                             Built from                                    Signed off
 ================================================ ============================================= ================
-``rx_timing.lef``                                abstract of the routed block, used layers     release-1.2-1
+``rx_timing.lef``                                abstract of the routed block, used layers     release-1.2-3
                                                  blocked whole, M9 mesh as supply pins
-``rx_timing.gds``                                the block's final GDS, every cell once, with  release-1.2-1
+``rx_timing.gds``                                the block's final GDS, every cell once, with  release-1.2-3
                                                  the sixteen tile instances
-``rx_timing.v``                                  the top netlist, which instantiates           release-1.2-1
+``rx_timing.v``                                  the top netlist, which instantiates           release-1.2-3
                                                  ``rx_timing_tile`` from the tile's netlist
-``rx_timing_nominal.spef``                       sign-off's extraction of the top netlist,     release-1.2-1
+``rx_timing_nominal.spef``                       sign-off's extraction of the top netlist,     release-1.2-3
                                                  the kit's one RC corner
-``rx_timing_{func,shift}_{SS,TT,FF}.sdc``        the block's constraints, one file a mode and  release-1.2-1
+``rx_timing_{func,shift}_{SS,TT,FF}.sdc``        the block's constraints, one file a mode and  release-1.2-3
                                                  delay corner
 ================================================ ============================================= ================
 
@@ -400,19 +400,20 @@ is set against that pin (``-reference_pin``). The pin differs between the
 corners, so a file holds at its own corner only, and a chip timed at SS, TT
 and FF reads the file of each. Both modes use the same pins. A file gives the
 same port slacks with the SPEF read before or after it. The pins of
-release 1.2 (run release-1.2-1) are given in the next table.
+release 1.2 (run release-1.2-3) are given in the next table.
 
 ============ ============ ====== ====================================================================
 Level        Clock        Corner Reference pin
 ============ ============ ====== ====================================================================
-tile         ``clk``      SS     ``g_lane[0].g_tributary[3].u_farrow.coefficient_a2[4]$_SDFF_PP0_/CLK``
-tile         ``clk``      TT     ``g_lane[1].g_tributary[0].u_farrow.horner1[12]$_SDFF_PP0_/CLK``
-tile         ``clk``      FF     ``centre_data[41]$_SDFF_PP0_/CLK``
-block        ``clk``      SS     ``u_strip.u_error_sum.slot[0][27]$_SDFF_PP0_/CLK``
-block        ``clk``      TT     ``u_strip.u_error_sum.slot[1][34]$_SDFF_PP0_/CLK``
-block        ``clk``      FF     ``u_strip.u_registers.freq_limit[3]$_SDFFE_PP0P_/CLK``
-block        ``mgmt_clk`` SS     ``u_strip.u_packet_port.response_pending[2]$_SDFFE_PP0P_/CLK``
-block        ``mgmt_clk`` TT, FF ``u_strip.u_packet_port.request_data[3]$_SDFFE_PP0P_/CLK``
+tile         ``clk``      SS     ``g_lane[0].g_tributary[0].u_farrow.round_negative$_SDFF_PP0_/CLK``
+tile         ``clk``      TT     ``u_godard.xb_i[4]$_SDFF_PP0_/CLK``
+tile         ``clk``      FF     ``g_lane[0].g_tributary[0].u_farrow.horner1[4]$_SDFF_PP0_/CLK``
+block        ``clk``      SS     ``u_strip.u_error_sum.slot[1][32]$_SDFF_PP0_/CLK``
+block        ``clk``      TT     ``u_strip.b2_previous_out[33]$_DFF_P_/CLK``
+block        ``clk``      FF     ``u_strip.u_error_sum.slot[2][34]$_SDFF_PP0_/CLK``
+block        ``mgmt_clk`` SS     ``u_strip.u_packet_port.mgmt_out_data[0]$_SDFFE_PP0P_/CLK``
+block        ``mgmt_clk`` TT     ``u_strip.u_packet_port.response_pending[9]$_SDFFE_PP0P_/CLK``
+block        ``mgmt_clk`` FF     ``u_strip.u_packet_port.request_opcode[0]$_SDFFE_PP0P_/CLK``
 ============ ============ ====== ====================================================================
 
 The block's pins are registers of the strip, since the mean arrival is taken
@@ -497,23 +498,22 @@ the Liberty files and the reference pins of each session are read.
 11. Open items
 ==============
 
-Release 1.2 has SIGNOFF PASS at both levels in run release-1.2-1, and every
-own check of that run passed except flat timing and the pin order check,
-whose committed table was release 1.1's and has since been regenerated.
-Releases 1.0.1 and 1.1 are signed off (runs closing-2, release-1.0.1 and
-release-1.1-5). The weaknesses that integration should know are listed in
-the next table.
+Release 1.2 is signed off: run release-1.2-3 gave SIGNOFF PASS at both
+levels, and every own check of that run passed. Releases 1.0.1 and 1.1 are
+signed off too (runs closing-2, release-1.0.1 and release-1.1-5). The
+weaknesses that integration should know are listed in the next table.
 
 ============================ ==============================================
 Item                         State
 ============================ ==============================================
-flat timing                  setup -2.1 ps at SS on the ``adc_valid``
-                             broadcast to tile 8, which the block's
-                             sign-off reads with +7.0 ps or more from the
-                             tile's view (``signoff/pending``)
-thin slack                   setup +1.63 ps in the tile, hold +2.14 ps at
-                             the top (sign-off), +2.1 ps of hold in flat
-                             timing at FF
+thin slack                   setup +1.85 ps and hold +2.32 ps in the tile
+                             (sign-off); hold +1.29 ps at the top
+                             (sign-off) and +1.3 ps in flat timing at FF,
+                             both from ``mgmt_out_ready`` into the packet
+                             port's ``state[3]``
+views without OCV            a top timed on the tile's views reads its
+                             input checks 20 to 30 ps better than flat
+                             timing (section 10.1)
 SDC per delay corner         the port delays refer to sign-off's reference
                              pin of each corner, so each corner has its own
                              file (section 10.2)

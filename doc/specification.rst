@@ -806,7 +806,8 @@ Release Change
 1.1     frequency limit (section 4.4) as a functional ECO on release 1.0.1's
         routed block, with the tiles unchanged and the RTL change kept as a patch
 1.2     the frequency limit in the sources, spare cells at both levels (section
-        7.3), both levels rebuilt on all layers
+        7.3), both levels rebuilt on all layers, the tile's own budget for
+        ``adc_valid`` (section 8.3)
 ======= ============================================================================
 
 The RTL of release 1.2 is that of release 1.1. Its layout is new at both

@@ -84,4 +84,11 @@ release-     make        +6.97     0         +2.14     0          0      3,577, 
 1.2-1        signoff                                                     1,481 (top)  SIGNOFF PASS at both levels; own checks
                                                                                       fail on the stale pin order table and
                                                                                       flat setup -2.1 ps (adc_valid to tile 8)
+release-     make        +4.73     0         +1.29     0          0      3,578,       clean clone of 90aaafb: adc_valid takes no
+1.2-2        signoff                                                     1,472 (top)  hold padding in the tile, flat setup
+                                                                                      +4.7 ps; tile sdc check failed on the old
+                                                                                      adc_* budget entry
+release-     make        +4.73     0         +1.29     0          0      3,578,       clean clone of 7909d34: SIGNOFF PASS at
+1.2-3        signoff                                                     1,472 (top)  both levels, every own check passes;
+                                                                                      release 1.2 signed off
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================
