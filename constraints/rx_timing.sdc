@@ -91,8 +91,11 @@ set_output_delay {*}$port_clock -min 0                [get_ports {scan_out[9]}]
 # Resets
 # ----------------------------------------------------------------------------
 # rst_n and mgmt_rst_n are asynchronous and reach only the clear pins of the
-# reset synchronizers, which take metastability out. Their delay is bounded
-# to one clk period without clock latency, and hold is not checked.
+# reset synchronizers, which take metastability out. A synchronizer's output
+# falls with its reset, so in the clk domain it feeds only a register: the
+# broadcast stage for rst_n and the crossing's own register for mgmt_rst_n.
+# Their delay is bounded to one clk period without clock latency, and hold
+# is not checked.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$port_clock 0 [get_ports mgmt_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n mgmt_rst_n}]

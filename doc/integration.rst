@@ -266,6 +266,10 @@ Reset            Requirement
 ``mgmt_in_ready`` is low while either reset is asserted and rises within 12
 ``mgmt_clk`` cycles after the later of the two is released. The resets may be
 asserted together or alone, in any cycle of a packet transfer.
+``mgmt_in_ready`` and ``mgmt_out_valid`` fall as soon as either reset is
+asserted, not at an edge of ``mgmt_clk``. Because ``rst_n`` is asynchronous to
+``mgmt_clk``, a host that keeps transferring through a core reset must treat
+both as asynchronous in the cycle in which ``rst_n`` falls.
 
 8. Packet port
 ==============

@@ -289,7 +289,12 @@ still beyond the limit reads 0 after that edge and 1 again after the next.
 ==========================
 
 Both resets are asserted asynchronously and released through synchronizers.
-Every other register uses a synchronous reset.
+Every other register uses a synchronous reset. In the ``clk`` domain each
+synchronizer's output is taken only by registers, the broadcast stage for the
+core reset and a register of the crossing for the packet port reset, so that a
+reset that falls between two edges takes effect at an edge and a write at that
+edge is done whole or not at all. The packet port reset therefore reaches the
+``clk`` side of the crossing one cycle after its synchronizer.
 
 A core reset (``rst_n`` low) clears the whole ``clk`` domain: the tiles'
 pipelines, the loop, the accumulator, the frequency word, the counters and the

@@ -74,8 +74,15 @@ module rx_timing_strip
   logic crossing_port_reset;
   logic packet_port_reset;
 
-  assign crossing_port_reset = ~port_reset_clk_n;
-  assign packet_port_reset   = ~core_reset_mgmt_n | ~port_reset_mgmt_n;
+  // The clk-side synchronizer asserts at the time of mgmt_rst_n, not at a clk
+  // edge. The crossing takes it from one more register, so that execute and
+  // the write strobes change only at clk edges and the loop registers, which
+  // this reset leaves alone, are written whole or not at all.
+  always_ff @(posedge clk) begin
+    crossing_port_reset <= ~port_reset_clk_n;
+  end
+
+  assign packet_port_reset = ~core_reset_mgmt_n | ~port_reset_mgmt_n;
 
   // ---------------------------------------------------------------------------
   // Phase broadcast and strip reset
