@@ -48,7 +48,7 @@ early: $(TILE)/3_place.odb $(TOP)/5_place.odb
 # make of its own on its own cores, side by side. The function log is shown
 # once both have ended.
 TEST_FUNCTION      := model-test cases-check function four-state-rtl four-state-fails crossing-assertions-fail \
-                      check-views-fails
+                      check-views-fails port-reset-edges port-reset-edges-fails
 TEST_LAYOUT        := tile-ci top-ci early
 TEST_FUNCTION_CPUS ?= 0-5
 TEST_LAYOUT_CPUS   ?= 6-14
@@ -60,7 +60,7 @@ test-layout: $(TEST_LAYOUT)
 test:
 	@mkdir -p build
 	@taskset -c $(TEST_FUNCTION_CPUS) $(MAKE) --no-print-directory test-function \
-	    CROSSING_CPUS=$(TEST_FUNCTION_CPUS) > build/test_function.log 2>&1 & \
+	    CROSSING_CPUS=$(TEST_FUNCTION_CPUS) RESET_EDGES_CPUS=$(TEST_FUNCTION_CPUS) > build/test_function.log 2>&1 & \
 	function=$$!; \
 	taskset -c $(TEST_LAYOUT_CPUS) $(MAKE) --no-print-directory test-layout TOP_CPUS=$(TEST_LAYOUT_CPUS); \
 	layout=$$?; \
