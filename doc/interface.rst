@@ -139,7 +139,9 @@ written, all 32 bits.
 
 The port handles one request at a time. ``mgmt_in_ready`` is low from the edge
 at which the last word of a request moves until the edge after the last word
-of its response has moved. Responses therefore leave in the order of the
+of its response has moved, and high otherwise once both resets are released.
+The response header is offered at most 7 ``mgmt_clk`` cycles after the last
+word of the request moves. Responses therefore leave in the order of the
 requests, and back-to-back requests are served one after the other with no
 loss.
 
@@ -150,7 +152,8 @@ The registers lie in the ``clk`` domain. A request takes effect, and a read
 samples its register, at one ``clk`` edge (the execution edge) between the
 arrival of its last word and the departure of its response. Reset values
 apply after ``rst_n``. Every register keeps its value through a reset of
-``mgmt_rst_n`` alone.
+``mgmt_rst_n`` alone. Bits that a register's description does not list are
+ignored on write and read as 0.
 
 ==== ============== ====== ========== ==========================================
 Addr Name           Access Reset      Content
@@ -199,7 +202,8 @@ Every gain is an arithmetic right shift. The fields of GAINS are listed in the
 next table. Bits outside the fields read as 0. The reset values lock a
 detector whose error sum rises by about 10^5 per sample of timing error, over a loop
 delay of up to about 60 cycles from the interpolator output through the
-equalizer's FFT back to the accumulator. A link with another detector gain
+equalizer's FFT back to the accumulator, and pull in a clock offset of up to
+50 ppm at a detector slope from 0.7 x 10^5 to 1.4 x 10^5 per sample. A link with another detector gain
 sets its own.
 
 ======= ====== ===== =========================================================
@@ -219,8 +223,8 @@ The STATUS bits are listed in the next table.
 === ============ ==============================================================
 Bit Name         Meaning
 === ============ ==============================================================
-0   UPDATING     the last loop stage cycle was an update (all 16 tiles valid,
-                 FREEZE clear)
+0   UPDATING     the loop filter updated at the last edge (edge t+6 of
+                 specification section 4.2): all 16 tiles valid, FREEZE clear
 1   MISMATCH     sticky: in some cycle some but not all of the 16 partial
                  errors were valid
 2   LIMITED      sticky: in some cycle the loop's frequency word lay beyond
@@ -261,6 +265,8 @@ outcomes are fixed as follows.
   leaves reset: ``mgmt_in_ready`` is low and no word moves. A request that
   was partly received when either reset was asserted is discarded, as is its
   response, and the first word accepted after the reset is taken as a header.
+  A request whose last word has moved takes effect whole or not at all, and
+  its response is discarded.
 
 4.5 FREQ_LIMIT
 --------------

@@ -187,7 +187,9 @@ not of the error. The synthesizer integrates frequency into phase, so with an
 integral term alone the outer loop would hold two integrators with no damping
 and oscillate. With both terms, and with the outer bandwidth far below the
 inner one, the ADC clock moves until the accumulator and the loop integrator
-rest near zero, and in lock the accumulator stays away from its wrap. One
+rest near zero within the pull-in range of interface section 4.2, and in lock
+the accumulator stays away from its wrap. Beyond that range the loop can
+settle with the phase slipping and the frequency word of the wrong sign. One
 frequency LSB moves the phase by 4 accumulator LSB per cycle. At the reset
 gains (KFP 12, KFI 24) the outer loop has a natural frequency of about 2^-11
 rad per cycle and a damping factor near 1, about seven times below the inner
@@ -258,6 +260,14 @@ The reset value is 0x8000. L = 0 holds the word at 0. Because freq itself
 saturates at 2^15 - 1, L = 0x7FFF clips only the negative side, and a limit
 that acts on both sides must be 0x7FFE or less.
 
+A limit just above the word that cancels the clock offset slows the settling
+a great deal, because while the word is held at +L or -L the phase returns by
+only 4 accumulator LSB per cycle for each LSB between the limit and that word.
+In the loop study at +20 ppm from reset (``model/loop_study.py
+--limit-settling``), the accumulator came within 0.1 sample of zero in about
+8,000 cycles without a limit, 281,000 with L 2.8 LSB above that word and
+959,000 with L 0.8 LSB above it, after a peak of 0.49 sample.
+
 The decision at an update uses the freq of the previous update, since the
 new freq is formed in the same cycle as the integrator step. The integrator
 can therefore take one step into the limit in the update at which the word
@@ -299,7 +309,9 @@ edge is done whole or not at all. The packet port reset therefore reaches the
 A core reset (``rst_n`` low) clears the whole ``clk`` domain: the tiles'
 pipelines, the loop, the accumulator, the frequency word, the counters and the
 registers of the interface document. ``out_*``, ``out_valid`` and
-``freq_word`` read 0 during the reset. It also clears both sides of the packet
+``freq_word`` read 0 from just after the third rising edge of ``clk`` after
+``rst_n`` falls, or the fourth when it falls within a setup time of an edge.
+It also clears both sides of the packet
 crossing, as a packet port reset does. The reset is synchronized once in the
 strip and broadcast with the phase word, so every tile and the strip's own
 control leave reset in the same cycle. The tiles' receive registers and the

@@ -14,6 +14,7 @@ import math
 import os
 import sys
 from collections import deque
+from multiprocessing import Pool
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import rx_timing_model as model  # noqa: E402
@@ -56,17 +57,28 @@ class HeldFrequency(model.LoopCore):
 # ----------------------------------------------------------------------------
 
 def simulate(gain_word, offset_ppm, cycles, loop_class=model.LoopCore,
-             start=0.95, preset=0.0, amplitude=K):
+             start=0.95, preset=0.0, amplitude=K, phase_to_bins=PHASE_TO_BINS,
+             freq_limit=None, port_word=False):
+    """gain_word or start None leaves GAINS or the accumulator at reset.
+
+    With port_word the synthesizer follows freq_word, the limited word of
+    the port one edge after freq, as it must for FREQ_LIMIT to act.
+    """
     loop = loop_class()
-    loop.edge(0, 0, (model.OP_WRITE, 0, model.ADDR_GAINS, gain_word))
-    loop.edge(0, 0, (model.OP_WRITE, 0, model.ADDR_PHASE, round(start * 2**23)))
+    if gain_word is not None:
+        loop.edge(0, 0, (model.OP_WRITE, 0, model.ADDR_GAINS, gain_word))
+    if start is not None:
+        loop.edge(0, 0, (model.OP_WRITE, 0, model.ADDR_PHASE, round(start * 2**23)))
+    if freq_limit is not None:
+        loop.edge(0, 0, (model.OP_WRITE, 0, model.ADDR_FREQ_LIMIT, freq_limit))
 
     # preset the frequency integrator to a fraction of the offset
     freq_start = -round(preset * offset_ppm * PPM * 2**26)
-    loop.fint = -freq_start << (gain_word >> 24 & 0x1F)
-    loop.freq = freq_start
+    if preset:
+        loop.fint = -freq_start << (gain_word >> 24 & 0x1F)
+        loop.freq = freq_start
 
-    bins = deque([0] * PHASE_TO_BINS)
+    bins = deque([0] * phase_to_bins)
     synthesizer = deque([freq_start] * SYNTH_DELAY)
     ideal = 0.0
     ideal_before = 0.0
@@ -79,7 +91,7 @@ def simulate(gain_word, offset_ppm, cycles, loop_class=model.LoopCore,
         error = round(amplitude * math.sin(math.pi * tau))
         bins.append(max(-(1 << 19), min((1 << 19) - 1, error)))
 
-        synthesizer.append(loop.freq)
+        synthesizer.append(loop.freq_word if port_word else loop.freq)
         rate = synthesizer.popleft() * 2**-26 + offset_ppm * PPM
         ideal_before = ideal
         ideal += model.LANES * rate
@@ -87,7 +99,7 @@ def simulate(gain_word, offset_ppm, cycles, loop_class=model.LoopCore,
         trace["tau"].append(tau)
         trace["acc"].append(loop.acc / 2**23)
         trace["integ"].append(loop.integ / 2**8)
-        trace["freq"].append(loop.freq)
+        trace["freq"].append(loop.freq_word if port_word else loop.freq)
         trace["wraps"].append(loop.positive_wraps + loop.negative_wraps)
     return trace
 
@@ -216,12 +228,97 @@ def integral_only(gain_word):
     print()
 
 
+# Pull-in from reset, at the corners of detector slope and of the delay from
+# the interpolator output back to the bins
+PULL_IN_SLOPES = (0.7e5, 1.4e5)
+PULL_IN_EQUALIZER = (17, 60)
+PULL_IN_STEP = 5
+PULL_IN_TOP = 120
+PULL_IN_CYCLES = 1_000_000
+PULL_IN_WORD = 0.03
+
+
+def pull_in_run(job):
+    amplitude, equalizer, offset = job
+    cycles = PULL_IN_CYCLES
+    trace = simulate(None, offset, cycles, start=None, amplitude=amplitude,
+                     phase_to_bins=model.OUTPUT_LATENCY + equalizer,
+                     port_word=True)
+    target = -offset * PPM * 2**26
+    wraps = trace["wraps"]
+    quiet = wraps[int(0.75 * cycles)] == wraps[-1]
+    return quiet and abs(mean(tail(trace["freq"])) - target) <= PULL_IN_WORD * abs(target)
+
+
+def pull_in_table(jobs):
+    """Largest offset, in steps, up to which every step locks at both signs."""
+    print(f"Pull-in from reset at the reset GAINS and FREQ_LIMIT, "
+          f"{PULL_IN_CYCLES:,} cycles a run, offsets in {PULL_IN_STEP} ppm steps")
+    print(f"  {'slope':>8s}{'K':>7s}{'equalizer':>11s}{'locks to':>10s}{'fails at':>10s}")
+    corners = [(round(slope / math.pi), equalizer) for slope in PULL_IN_SLOPES
+               for equalizer in PULL_IN_EQUALIZER]
+    offsets = range(PULL_IN_STEP, PULL_IN_TOP + 1, PULL_IN_STEP)
+    runs = [(amplitude, equalizer, sign * offset) for amplitude, equalizer in corners
+            for offset in offsets for sign in (1, -1)]
+    with Pool(jobs) as pool:
+        locked = dict(zip(runs, pool.map(pull_in_run, runs, chunksize=1)))
+    limits = []
+    for amplitude, equalizer in corners:
+        limit = 0
+        for offset in offsets:
+            if not (locked[(amplitude, equalizer, offset)] and locked[(amplitude, equalizer, -offset)]):
+                break
+            limit = offset
+        limits.append(limit)
+        failing = f"{limit + PULL_IN_STEP}" if limit < PULL_IN_TOP else "none"
+        print(f"  {math.pi * amplitude:8.2e}{amplitude:7d}{equalizer:11d}{limit:10d}{failing:>10s}")
+    print(f"  equalizer: cycles from the interpolator output to the bins; "
+          f"pull-in {min(limits)} ppm over these corners")
+    print("  lock: no wrap in the last quarter and freq_word's mean there "
+          f"within {100 * PULL_IN_WORD:.0f}% of the word that cancels the offset")
+    print()
+
+
+def limit_settling():
+    offset = 20
+    target = -offset * PPM * 2**26
+    cycles = 1_500_000
+    print(f"Settling from reset at {offset:+d} ppm with FREQ_LIMIT just above "
+          f"the cancelling word {target:.2f}, K {K}")
+    print(f"  {'FREQ_LIMIT':>10s}{'above':>7s}{'within 0.1':>12s}{'peak |acc|':>12s}{'wraps':>7s}")
+    for limit in (None, 1345, 1343):
+        trace = simulate(None, offset, cycles, start=None, freq_limit=limit,
+                         port_word=True)
+        settled = settling_time(trace["acc"], 0.0, 0.1)
+        peak = max(abs(value) for value in trace["acc"])
+        label = "none" if limit is None else f"{limit}"
+        above = "-" if limit is None else f"{limit - abs(target):.2f}"
+        print(f"  {label:>10s}{above:>7s}{settled if settled else 'none':>12}"
+              f"{peak:12.3f}{trace['wraps'][-1]:7d}")
+    print("  within 0.1: first cycle from which the accumulator stays within "
+          "0.1 sample of zero; peak |acc| in sample over the run")
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gains", type=lambda text: int(text, 0),
                         default=RESET_GAINS,
                         help="GAINS word to study (default the reset value)")
+    parser.add_argument("--pull-in", action="store_true",
+                        help="pull-in range from reset at the slope and delay corners")
+    parser.add_argument("--limit-settling", action="store_true",
+                        help="settling with FREQ_LIMIT just above the cancelling word")
+    parser.add_argument("--jobs", type=int, default=4,
+                        help="processes for the pull-in runs")
     arguments = parser.parse_args()
+
+    if arguments.pull_in or arguments.limit_settling:
+        if arguments.pull_in:
+            pull_in_table(arguments.jobs)
+        if arguments.limit_settling:
+            limit_settling()
+        return 0
 
     print(f"Detector K {K}, synthesizer delay {SYNTH_DELAY} cycles, samples "
           f"to bins {PHASE_TO_BINS} cycles ({EQUALIZER_DELAY} assumed for "
