@@ -284,7 +284,7 @@ saturates at 0x7FFF, so L = 0x7FFF limits the negative side only.
 5. Release history
 ==================
 
-This document describes release 1.2. The ports and registers of the
+This document describes release 1.2.1. The ports and registers of the
 releases differ as the next table shows.
 
 ======= =====================================================================
@@ -295,6 +295,8 @@ Release Difference at the ports
 1.1     FREQ_LIMIT and STATUS.LIMITED, ``freq_word`` registered once more
         and changing just after edge t+9
 1.2     as release 1.1
+1.2.1   as release 1.1. A write that meets a packet port reset takes effect
+        whole or not at all (section 4.4)
 ======= =====================================================================
 
 6. Tile ports

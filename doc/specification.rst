@@ -454,10 +454,9 @@ and the strip, are 4 um wide against a limit of 8 um, have no rows and are
 routed straight across at the pin heights. The strip is a region of top-level
 rows sized from its synthesized cell area, with a quarter more for scan,
 repair and the tree, and at least 20 um wide for its 109 north-edge ports.
-Its 7,089 cells (910.5 um2) give 20.574 um, and the die is 988.584 um wide
-and 110.7 um tall (run record release-1.2-1). With the 6,568 cells of
-release 1.0.1 the strip was 20.04 um and the die 988.008 um. Block ports sit on the die edge directly
-above or below the tile pins they feed, with one port buffer each in the band.
+Its 6,903 cells (883.1 um2) need less, so the strip is 20.04 um wide and the
+die 988.008 um wide and 110.7 um tall (run record release-1.2.1-1). Block
+ports sit on the die edge directly above or below the tile pins they feed, with one port buffer each in the band.
 The strip's north edge carries ``freq_word``, ``mgmt_*``, the clocks, resets
 and scan ports.
 
@@ -564,7 +563,7 @@ stops on a dont-touch sink.
 The spare flip-flops are clocked from the tree. In the tile they hang on the
 ungated clock, 18 sinks beside the 2,035 registers (0.9%), which the tree
 builder clusters by location like any other. In the strip 8 sinks join the
-``clk`` tree beside its 823 registers (1.0%) and 2 the ``mgmt_clk`` tree
+``clk`` tree beside its 824 registers (1.0%) and 2 the ``mgmt_clk`` tree
 beside its 124 (1.6%). A spare flip-flop whose clock was tied instead would
 have to be joined to a live leaf of the tree in metal, which moves the
 arrival at the registers already on that leaf. The spares are registers of
@@ -589,10 +588,10 @@ setup repair after the clock tree takes up what the move costs. The spares
 add 19.94 um2 to the tile, 0.66% of its synthesized area. The tile's
 starting utilization is 57.47% without spares and 57.85% with them, against
 the target of 58%. At the top they add 23.34 um2, 12.13 um2 of it in the
-bands and 11.21 um2 in the strip, 1.2% of the strip's synthesized area of
-910.5 um2. The spares change neither outline, so the tile stays at 5,623.8 um2 of its
-5,650 um2 goal. The block grows to 109,436 um2 of its 110,500 um2 goal,
-because the strip's logic grew with the frequency limit.
+bands and 11.21 um2 in the strip, 1.3% of the strip's synthesized area of
+883.1 um2. The spares change neither outline, so the tile stays at 5,623.8
+um2 of its 5,650 um2 goal and the block at 109,372 um2 of its 110,500 um2
+goal.
 ``scripts/check_spares.tcl`` checks both levels' databases against this
 section: count and type, tied inputs, unloaded outputs, clocks, supplies and
 reach.
@@ -774,8 +773,8 @@ flip-flops outside the chains, and the two-flop crossing synchronizers stay
 out too, so that no chain ends on a first stage. The clock gates' test
 enables are driven by ``scan_enable``, so every gated register shifts. The
 tile's chains hold 508 or 509 flip-flops each, the top's chains 0 to 7 hold
-4,064 to 4,072 through eight tiles, chain 8 holds the strip's 823 ``clk``
-flip-flops (790 before the frequency limit) and chain 9 its 124
+4,064 to 4,072 through eight tiles, chain 8 holds the strip's 824 ``clk``
+flip-flops and chain 9 its 124
 ``mgmt_clk`` flip-flops. The spare flip-flops of section 7.3 are on no
 chain.
 
@@ -825,9 +824,13 @@ Release Change
 1.2     the frequency limit in the sources, spare cells at both levels (section
         7.3), both levels rebuilt on all layers, the tile's own budget for
         ``adc_valid`` (section 8.3)
+1.2.1   the packet port reset registered on ``clk`` before the crossing
+        (section 5), both levels rebuilt from the sources
 ======= ============================================================================
 
 The RTL of release 1.2 is that of release 1.1. Its layout is new at both
 levels, because the strip's logic is synthesized with the limit and the
 spares change every placement. The word at ``freq_word`` follows the freq
-register by one cycle, as in release 1.1.
+register by one cycle, as in release 1.1. Release 1.2.1 adds one register to
+the strip. Its tile has the RTL of release 1.2, and its strip is narrower
+because the strip's synthesis gives fewer cells.

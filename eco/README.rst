@@ -9,15 +9,16 @@ folder as a patch against the repository's root, which make applies to a copy
 of the sources. Each ECO has its own sign-off configuration with the block's
 limits, a ``[frozen]`` table and its own targets.
 
-Release 1.2 carries no patch. Release 1.1's patches (the frequency limit)
-are part of its sources, and releases 1.0.1 and 1.1 are rebuilt from their
-own commits (README, section Releases).
+Releases 1.2 and 1.2.1 carry no patch. Release 1.1's patches (the
+frequency limit) are part of their sources, and every release is rebuilt
+from its own commit (README, section Releases). Release 1.2.1 changes one
+register of the strip and was rebuilt at both levels from its sources.
 
-The next ECO is expected to be a metal-only fix on release 1.2, built from
-the spare cells of the specification, section 7.3, with every base layer
-held. The routing scripts of release 1.1's ECO are kept in ``flow/eco`` for
-it. They are not run by make until that ECO has its own stages, and they
-read the folders of ``build/eco``.
+The routing scripts of release 1.1's ECO are kept in ``flow/eco`` for a
+metal-only fix built from the spare cells of the specification, section 7.3.
+They run with the ECO stages of commit 9e250f1 (release 1.1, ``make
+signoff`` there), which read the folders of ``build/eco``. At later commits
+no make target and no CI step runs them.
 
 =================== ==========================================================
 Script              Work

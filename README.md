@@ -155,8 +155,8 @@ Verilator, Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS from
 | `model/` | bit-exact Python reference model, case generator, loop study |
 | `tests/cases/` | directed cases and the bad inputs of the project's own checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis settings, the OpenROAD stages of both levels, routing scripts kept for the next ECO (`flow/eco`) |
+| `flow/` | synthesis settings, the OpenROAD stages of both levels, release 1.1's ECO routing scripts (`flow/eco`, run at commit 9e250f1 only) |
 | `scripts/` | the project's own checks: floorplan, spares, cells, flat timing and skew, power, scan shift, four-state, views |
-| `eco/` | how an ECO is kept; no patch in release 1.2 |
+| `eco/` | how an ECO is kept; no patch in releases 1.2 and 1.2.1 |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table, records, layout pictures, `signoff.csv` (written by `signoff --record`) |
