@@ -88,11 +88,14 @@ tile_signoff=$!
 # 2. Block, on the tile's views
 step top-build $MAKE --no-print-directory top-gds top-bumps
 
-# 3. Block sign-off, with the checks that read only the databases beside it
+# 3. Block sign-off, with the checks that read only the databases beside it.
+# Its levels check reads the tile's finished run, which a block build that
+# has nothing to redo would otherwise overtake.
+wait "$tile_signoff"
 step top-signoff taskset -c "$BLOCK_CPUS" $SIGNOFF run signoff/rx_timing.toml $FLAGS &
 top_signoff=$!
 pool "$CHECK_CPUS" "${DATABASE_CHECKS[@]}"
-wait "$top_signoff" "$tile_signoff"
+wait "$top_signoff"
 
 # 4. Hand-off views, then the checks that read the sign-off runs
 step handoff $MAKE --no-print-directory handoff HANDOFF_CPUS="$ALL_CPUS"
