@@ -74,11 +74,8 @@ D13  A single-domain reset  minor    A core reset alone in mid-packet left the  
 
 The mutants below survived the sign-off command's mutant draws after the
 bench had been given a test for each. The draws were last run on the RTL of
-release 1.2, which holds the crossing hold assertions, by ``signoff run
-signoff/rx_timing.toml --only lock,design,bench,coverage,mutants --out
-build/signoff/tb_function`` and the same command for
-``signoff/rx_timing_tile.toml`` with ``--out
-build/signoff/tb_tile_function``. The block caught 30 of 30 mutants of
+release 1.2.1, which holds the crossing hold assertions, in both sign-off
+runs of run release-1.2.1-3. The block caught 30 of 30 mutants of
 its general draw and 18 of 20 of its control draw, with control mutants 93
 and 102 surviving. The tile caught 27 of 30 and 18 of 20, with general
 mutants 7, 10 and 29 and control mutants 102 and 111 surviving. These are

@@ -6,33 +6,33 @@ rx_timing integration notes
 ========
 
 rx_timing is one row of sixteen identical hardened tiles (``rx_timing_tile``)
-around a control strip of top-level logic. The die is 988.584 um wide and
-110.7 um tall, 109,436.3 um2 (run release-1.2-3). Tiles 0 to 7 are placed R0
+around a control strip of top-level logic. The die is 988.008 um wide and
+110.7 um tall, 109,372.5 um2 (run release-1.2.1-3). Tiles 0 to 7 are placed R0
 west of the strip and tiles 15 to 8 MY east of it, so tile 8 sits at the east
 end of the row. Every tile is 55.992 um wide and 100.44 um tall, and the
-channels between tiles are 4.008 um wide, and those on either side of the
-strip 4.026 um (west) and 4.032 um (east).
+channels between tiles, and those on either side of the strip, are 4.008 um
+wide.
 A south band of 4.224 um and a north band of 6.036 um hold the port buffers
 and the top clock tree. The block should be placed under the dispersion
 equalizer, with the ADC interface on its south side, because every sample
 port lies on the south edge below the tile that uses it and every
 interpolated-sample and bin port on the north edge above its tile.
 
-The placement in the block of run release-1.2-3 is given in the next table,
+The placement in the block of run release-1.2.1-3 is given in the next table,
 as the lower-left corner of each instance's box in the die's frame.
 
 ============================ =========== ======================= =======
 Instance                     Orientation x (um)                  y (um)
 ============================ =========== ======================= =======
 ``u_tile_k``, k = 0 to 7     R0          3.984 + 60 k            4.224
-strip (top-level rows)       none        484.002 to 504.576      4.224
-``u_tile_k``, k = 15 to 8    MY          508.608 + 60 (15 - k)   4.224
+strip (top-level rows)       none        483.984 to 504.024      4.224
+``u_tile_k``, k = 15 to 8    MY          508.032 + 60 (15 - k)   4.224
 ============================ =========== ======================= =======
 
 Both levels hold spare cells for a metal-only fix (specification, section
-7.3). No spare is in use in release 1.2, so every one of them is free. Each
+7.3). No spare is in use in release 1.2.1, so every one of them is free. Each
 tile holds the nine clusters of the next table, given at the middle of each
-cluster's cells in the tile's own frame (run release-1.2-3). Every cluster
+cluster's cells in the tile's own frame (run release-1.2.1-3). Every cluster
 holds two SDFHx1, two NAND2x1, two NOR2x1, one AO21x1, one OA21x2, two
 XOR2x1, two AO22x1, four INVx1 and one BUFx2 (LVT), tied low through two
 TIELOx1 cells of its own.
@@ -57,17 +57,17 @@ BUFx2, and three INVx1. The packet port's cluster also holds two SDFHx1 on
 ``mgmt_clk``. They are tied low through two TIELOx1 cells each, three in the
 packet port's. One cluster in each band over each tile holds one NAND2x1,
 one NOR2x1, two INVx1 and one BUFx2. The strip clusters lie at the places
-of the next table in the die's frame (run release-1.2-3), and each band
+of the next table in the die's frame (run release-1.2.1-3), and each band
 cluster on the middle row of its band within the middle half of its tile's
 width.
 
 ========================== ========= =========
 Cluster                    x (um)    y (um)
 ========================== ========= =========
-``spare_loop_filter``      492.0     20.7
-``spare_error_sum``        495.8     48.6
-``spare_registers``        489.3     75.3
-``spare_packet_port``      489.1     100.2
+``spare_loop_filter``      494.3     20.7
+``spare_error_sum``        495.4     48.6
+``spare_registers``        489.2     75.0
+``spare_packet_port``      489.2     98.3
 ========================== ========= =========
 
 Every spare is named ``spare_CLUSTER_TYPE_N`` (for example
@@ -156,16 +156,16 @@ table.
 ============ ========= ================================= ====================================
 Level        Limit     Measured                          Run
 ============ ========= ================================= ====================================
-tile         0.5%      0.200% VSS, 0.191% VDD            release-1.2-3, sign-off
-top level    2.5%      1.570% VDD, 1.536% VSS, tile 8    release-1.2-3, sign-off
+tile         0.5%      0.198% VSS, 0.190% VDD            release-1.2.1-3, sign-off
+top level    2.5%      1.538% VDD, 1.524% VSS, tile 8    release-1.2.1-3, sign-off
 ============ ========= ================================= ====================================
 
 4.3 Power
 ---------
 
-Standard-cell power at TT is 290.4 mW under the sustained workload and
-14.7 mW when idle (5.05%), clock trees of both levels included, on the final
-netlists of run release-1.2-3 with the activity of the
+Standard-cell power at TT is 290.3 mW under the sustained workload and
+14.7 mW when idle (5.06%), clock trees of both levels included, on the final
+netlists of run release-1.2.1-3 with the activity of the
 testbench. The method and the split by level are given in the document
 *rx_timing idle against full-load power* (section 7).
 
@@ -185,22 +185,22 @@ the packet port's host on ``mgmt_clk``. The delivered SDC files set each
 port delay against the clock pin of the register nearest that mean, one pin
 a delay corner (section 10.2).
 
-The mean arrivals measured by sign-off of run release-1.2-3 are given in the
+The mean arrivals measured by sign-off of run release-1.2.1-3 are given in the
 next table. They are taken over the strip's registers, which the top tree
 balances to the tiles' registers at SS.
 
 ============== ============ ============ ============
 Clock          SS (ps)      TT (ps)      FF (ps)
 ============== ============ ============ ============
-``clk``        455          352          293
-``mgmt_clk``   88           65           52
+``clk``        448          348          292
+``mgmt_clk``   90           66           53
 ============== ============ ============ ============
 
 On the extracted block of the same run, the H-tree delivered ``clk`` to the
-tiles' clock pins 268.2 to 272.6 ps after the port at SS (the middle of early
+tiles' clock pins 263.2 to 267.5 ps after the port at SS (the middle of early
 and late arrival, ``build/top/7_3_eco_trim.txt``), and the tile's own tree
-has a mean latency of 200.9 ps at SS (the tile's sign-off in run
-release-1.2-3).
+has a mean latency of 201.8 ps at SS (the tile's sign-off in run
+release-1.2.1-3).
 
 5.2 Tolerance
 -------------
@@ -294,7 +294,7 @@ output, so each chain inverts its data once per flip-flop, and the expected
 pattern follows from the chain's length. The reset synchronizers and the
 two-flop crossing synchronizers are on no chain. The chains are listed in the
 next table. The lengths follow from the tile (four chains of 508, 509, 509
-and 509 flip-flops) and the strip of run release-1.2-3. The spare
+and 509 flip-flops) and the strip of run release-1.2.1-3. The spare
 flip-flops (section 1) are on no chain.
 
 ======= ========== ============================== ================
@@ -306,19 +306,19 @@ Chain   Clock      Path                           Flip-flops
 4       clk        tile chain 0, tiles 15 to 8    4,064
 5 to 7  clk        tile chains 1 to 3, tiles 15   4,072 each
                    to 8
-8       clk        strip                          823 (790 in release
-                                                  1.0.1)
+8       clk        strip                          824
 9       mgmt_clk   strip                          124
 ======= ========== ============================== ================
 
 The frequency limit of release 1.1 added 33 flip-flops to chain 8: its
-register, the registered frequency word and STATUS.LIMITED. In release 1.2
+register, the registered frequency word and STATUS.LIMITED. Release 1.2.1
+added one, the register of the packet port reset at the crossing. In release 1.2
 the strip's chain is stitched by location with them, so the order along the
 chain differs from release 1.1's.
 
 Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``. The block holds
-33,507 scan flip-flops in all (33,474 in release 1.0.1), and a shift
-through every chain of the final netlists of run release-1.2-3 passed with
+33,508 scan flip-flops in all, and a shift
+through every chain of the final netlists of run release-1.2.1-3 passed with
 no mismatch. Sign-off of that run met setup and hold in the scan shift mode
 at every corner.
 
@@ -329,28 +329,28 @@ at every corner.
 ------------
 
 ``make handoff`` writes the views below into ``build/handoff/``, with a
-manifest that gives each file's size, checksum and source. Release 1.2's
+manifest that gives each file's size, checksum and source. Release 1.2.1's
 views were written from the databases and sign-off runs of run
-release-1.2-3, in which both levels are SIGNOFF PASS, and the views check
+release-1.2.1-3, in which both levels are SIGNOFF PASS, and the views check
 passed on them. Every block figure in these notes belongs to run
-release-1.2-3 unless a section names another. The tile's views are listed in the next
+release-1.2.1-3 unless a section names another. The tile's views are listed in the next
 table.
 
-================================================ ============================================= =============
+================================================ ============================================= ===============
 File (in ``tile/``)                              Built from                                    Signed off
-================================================ ============================================= =============
-``rx_timing_tile.lef``                           abstract of the routed tile, used layers      release-1.2-3
+================================================ ============================================= ===============
+``rx_timing_tile.lef``                           abstract of the routed tile, used layers      release-1.2.1-3
                                                  blocked whole, M6 straps as supply pins
-``rx_timing_tile_{slow,typical,fast}.lib``       timing model of the routed tile with the      release-1.2-3
+``rx_timing_tile_{slow,typical,fast}.lib``       timing model of the routed tile with the      release-1.2.1-3
                                                  flow's extraction and propagated clock, at
                                                  SS, TT and FF
-``rx_timing_tile.gds``                           the tile's final GDS                          release-1.2-3
-``rx_timing_tile.v``                             the tile's final netlist                      release-1.2-3
-``rx_timing_tile_nominal.spef``                  sign-off's extraction of that netlist, the    release-1.2-3
+``rx_timing_tile.gds``                           the tile's final GDS                          release-1.2.1-3
+``rx_timing_tile.v``                             the tile's final netlist                      release-1.2.1-3
+``rx_timing_tile_nominal.spef``                  sign-off's extraction of that netlist, the    release-1.2.1-3
                                                  kit's one RC corner
-``rx_timing_tile_{func,shift}_{SS,TT,FF}.sdc``   the tile's constraints, one file a mode and   release-1.2-3
+``rx_timing_tile_{func,shift}_{SS,TT,FF}.sdc``   the tile's constraints, one file a mode and   release-1.2.1-3
                                                  delay corner
-================================================ ============================================= =============
+================================================ ============================================= ===============
 
 The tile's timing views hold no on-chip variation. OpenSTA's
 ``write_timing_model`` leaves the SDC's 5% derates out of every arc (the tile of run
@@ -366,15 +366,15 @@ The block's views are listed in the next table.
 ================================================ ============================================= ================
 File (in ``block/``)                             Built from                                    Signed off
 ================================================ ============================================= ================
-``rx_timing.lef``                                abstract of the routed block, used layers     release-1.2-3
+``rx_timing.lef``                                abstract of the routed block, used layers     release-1.2.1-3
                                                  blocked whole, M9 mesh as supply pins
-``rx_timing.gds``                                the block's final GDS, every cell once, with  release-1.2-3
+``rx_timing.gds``                                the block's final GDS, every cell once, with  release-1.2.1-3
                                                  the sixteen tile instances
-``rx_timing.v``                                  the top netlist, which instantiates           release-1.2-3
+``rx_timing.v``                                  the top netlist, which instantiates           release-1.2.1-3
                                                  ``rx_timing_tile`` from the tile's netlist
-``rx_timing_nominal.spef``                       sign-off's extraction of the top netlist,     release-1.2-3
+``rx_timing_nominal.spef``                       sign-off's extraction of the top netlist,     release-1.2.1-3
                                                  the kit's one RC corner
-``rx_timing_{func,shift}_{SS,TT,FF}.sdc``        the block's constraints, one file a mode and  release-1.2-3
+``rx_timing_{func,shift}_{SS,TT,FF}.sdc``        the block's constraints, one file a mode and  release-1.2.1-3
                                                  delay corner
 ================================================ ============================================= ================
 
@@ -404,20 +404,20 @@ is set against that pin (``-reference_pin``). The pin differs between the
 corners, so a file holds at its own corner only, and a chip timed at SS, TT
 and FF reads the file of each. Both modes use the same pins. A file gives the
 same port slacks with the SPEF read before or after it. The pins of
-release 1.2 (run release-1.2-3) are given in the next table.
+release 1.2.1 (run release-1.2.1-3) are given in the next table.
 
 ============ ============ ====== ====================================================================
 Level        Clock        Corner Reference pin
 ============ ============ ====== ====================================================================
-tile         ``clk``      SS     ``g_lane[0].g_tributary[0].u_farrow.round_negative$_SDFF_PP0_/CLK``
-tile         ``clk``      TT     ``u_godard.xb_i[4]$_SDFF_PP0_/CLK``
-tile         ``clk``      FF     ``g_lane[0].g_tributary[0].u_farrow.horner1[4]$_SDFF_PP0_/CLK``
-block        ``clk``      SS     ``u_strip.u_error_sum.slot[1][32]$_SDFF_PP0_/CLK``
-block        ``clk``      TT     ``u_strip.b2_previous_out[33]$_DFF_P_/CLK``
-block        ``clk``      FF     ``u_strip.u_error_sum.slot[2][34]$_SDFF_PP0_/CLK``
-block        ``mgmt_clk`` SS     ``u_strip.u_packet_port.mgmt_out_data[0]$_SDFFE_PP0P_/CLK``
-block        ``mgmt_clk`` TT     ``u_strip.u_packet_port.response_pending[9]$_SDFFE_PP0P_/CLK``
-block        ``mgmt_clk`` FF     ``u_strip.u_packet_port.request_opcode[0]$_SDFFE_PP0P_/CLK``
+tile         ``clk``      SS     ``g_lane[0].g_tributary[1].u_farrow.horner2[5]$_SDFF_PP0_/CLK``
+tile         ``clk``      TT     ``g_lane[0].g_tributary[3].u_farrow.round_negative$_SDFF_PP0_/CLK``
+tile         ``clk``      FF     ``g_lane[0].g_tributary[0].u_farrow.horner1[15]$_SDFF_PP0_/CLK``
+block        ``clk``      SS     ``u_strip.u_registers.data[11]$_SDFFE_PP0P_/CLK``
+block        ``clk``      TT     ``u_strip.u_error_sum.slot[3][61]$_SDFF_PP0_/CLK``
+block        ``clk``      FF     ``u_strip.u_error_sum.slot[3][17]$_SDFF_PP0_/CLK``
+block        ``mgmt_clk`` SS     ``u_strip.u_packet_port.request_address[2]$_SDFFE_PP0P_/CLK``
+block        ``mgmt_clk`` TT     ``u_strip.u_packet_port.request_address[2]$_SDFFE_PP0P_/CLK``
+block        ``mgmt_clk`` FF     ``u_strip.u_packet_port.request_address[2]$_SDFFE_PP0P_/CLK``
 ============ ============ ====== ====================================================================
 
 The block's pins are registers of the strip, since the mean arrival is taken
@@ -502,19 +502,20 @@ the Liberty files and the reference pins of each session are read.
 11. Open items
 ==============
 
-Release 1.2 is signed off: run release-1.2-3 gave SIGNOFF PASS at both
-levels, and every own check of that run passed. Releases 1.0.1 and 1.1 are
-signed off too (runs closing-2, release-1.0.1 and release-1.1-5). The
+Release 1.2.1 is signed off: run release-1.2.1-3 gave SIGNOFF PASS at both
+levels, and every own check of that run passed. Releases 1.0.1, 1.1 and 1.2
+are signed off too (runs closing-2, release-1.0.1, release-1.1-5 and
+release-1.2-3). The
 weaknesses that integration should know are listed in the next table.
 
 ============================ ==============================================
 Item                         State
 ============================ ==============================================
-thin slack                   setup +1.85 ps and hold +2.32 ps in the tile
-                             (sign-off); hold +1.29 ps at the top
-                             (sign-off) and +1.3 ps in flat timing at FF,
-                             both from ``mgmt_out_ready`` into the packet
-                             port's ``state[3]``
+thin slack                   setup +1.31 ps and hold +2.95 ps in the tile
+                             (sign-off); hold +2.48 ps at the top
+                             (sign-off) and +2.5 ps in flat timing at FF,
+                             both from ``mgmt_in_data[9]`` into the packet
+                             port's ``request_tag[1]``
 views without OCV            a top timed on the tile's views reads its
                              input checks 20 to 30 ps better than flat
                              timing (section 10.1)

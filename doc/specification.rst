@@ -790,7 +790,9 @@ fixed ADC offset with a model of the synthesizer that follows ``freq_word``,
 wraps in both directions, bursts of one and several cycles, each reset alone in
 mid-traffic with an access in the first cycle after it ends, both resets
 together at their minimum lengths from a random start, and the packet port
-with colliding requests.
+with colliding requests. A bench of the strip alone cuts register writes with
+resets that fall between ``clk`` edges and requires the write strobes to
+change only at edges.
 
 11. RTL freeze
 ==============

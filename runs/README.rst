@@ -91,4 +91,16 @@ release-     make        +4.73     0         +1.29     0          0      3,578, 
 release-     make        +4.73     0         +1.29     0          0      3,578,       clean clone of 7909d34: SIGNOFF PASS at
 1.2-3        signoff                                                     1,472 (top)  both levels, every own check passes;
                                                                                       release 1.2 signed off
+release-     make        +6.83     0         +2.48     0          0      3,578,       clean clone of f025f6b (crossing reset
+1.2.1-1      signoff                                                     1,444 (top)  registered): SIGNOFF PASS at both levels;
+                                                                                      own checks fail only on the stale block
+                                                                                      pin order table (die 0.576 um narrower)
+release-     make        +6.83     0         +2.48     0          0      3,578,       same clone at b6610fe, every build stage
+1.2.1-2      signoff                                                     1,444 (top)  reused: both sign-off runs started together,
+                                                                                      block levels check found no tile run; own
+                                                                                      checks pass
+release-     make        +6.83     0         +2.48     0          0      3,578,       same clone at f17e7f5, block sign-off after
+1.2.1-3      signoff                                                     1,444 (top)  the tile's: SIGNOFF PASS at both levels,
+                                                                                      every own check passes; release 1.2.1
+                                                                                      signed off
 ============ =========== ========= ========= ========= ========== ====== ============ =========================================

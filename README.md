@@ -9,43 +9,49 @@ comes from a Godard timing-error detector, a proportional-integral loop and a
 steers the ADC clock. It is built as 16 identical hardened tiles in one row
 around a control strip.
 
-![routed block: tiles 0 to 7, the strip, tiles 15 to 8](runs/release-1.2-3.png)
+![routed block: tiles 0 to 7, the strip, tiles 15 to 8](runs/release-1.2.1-1.png)
 
-Release 1.2 (commit 7909d34) puts release 1.1's frequency limit into the
-sources and adds spare cells at both levels. It is signed off: run
-release-1.2-3, `make signoff` on a clean clone of that commit, rebuilt both
-levels, gave SIGNOFF PASS at both (`rx_timing_tile` and `rx_timing`), and
-every one of the project's own checks passed, flat timing across the
-hierarchy among them. Releases 1.0.1 and 1.1 are signed off too (section
-Releases).
+Release 1.2.1 (commit f17e7f5) registers the packet port reset on `clk`
+before it reaches the register file, so that a write which meets that reset
+loads each register whole or not at all. It is signed off. Run
+release-1.2.1-1, `make signoff` on a clean clone of commit f025f6b, rebuilt
+both levels and gave SIGNOFF PASS at both (`rx_timing_tile` and
+`rx_timing`). One own check failed there, because the committed block pin
+order table still showed release 1.2's wider die. The later commits add the
+regenerated table and bump plan and a fix to the order of `make signoff`'s
+steps, and change no build input. Run release-1.2.1-3, `make signoff` at
+f17e7f5 in the same clone, reused every build stage and gave SIGNOFF PASS at
+both levels, and every one of the project's own checks passed, flat timing
+across the hierarchy among them. Releases 1.0.1, 1.1 and 1.2 are signed off
+too (section Releases).
 
 ## Targets and results
 
-The figures below come from run release-1.2-3 (`runs/release-1.2-3.rst`),
+The figures below come from run release-1.2.1-3 (`runs/release-1.2.1.rst`),
 and sign-off figures are the `signoff` command's own. Runs are recorded in
 `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 32 samples per tributary per cycle | 32 | release-1.2-3, bench workload |
+| Throughput | 32 samples per tributary per cycle | 32 | release-1.2.1-3, bench workload |
 | Bins to phase in every tile | 12 cycles or less | 9 (exact in the bench) | bench cases |
-| Core clock at SS, tile | 1.0 GHz | setup +1.85 ps, hold +2.32 ps at FF (sign-off) | release-1.2-3 |
-| Core clock at SS, block | 1.0 GHz | sign-off setup +4.73 ps, hold +1.29 ps at FF; flat timing setup +4.7 ps, hold +1.3 ps | release-1.2-3 |
-| Skew in a tile (design target 55 ps) | 80 ps | 51.3 ps worst in flat timing with derates | release-1.2-3 |
-| Skew across the block (target 10 ps between H-tree leaves) | 100 ps | 94.8 ps; leaves 4.6 ps apart in late arrival | release-1.2-3 |
-| Clock difference between neighbouring tiles | 25 ps (design target) | 7.9 ps | release-1.2-3 |
-| DRC | no class beyond a stock block's | 0 judged markers at both levels | release-1.2-3 |
-| Static IR drop | 0.5% tile, 2.5% top | 0.200% tile; block 1.570% VDD, 1.536% VSS | release-1.2-3 |
-| Idle power against full load | 15% or less | 5.05% (14.7 of 290.4 mW) on the final netlists | release-1.2-3 |
-| Tile cells (plan 23,000) | about 23,000 | 25,630 synthesized, 29,055 in the final tile with 171 spares | release-1.2-3 |
-| Strip cells (plan 12,000) | about 12,000 | 7,089 synthesized | release-1.2-3 |
-| Starting utilization of the tile | 58% | 57.5%, 57.85% with the spares; 67.7% routed | release-1.2-3 |
-| Tile and block area | 5,650 and 110,500 um2 | 5,623.8 and 109,436 um2 | release-1.2-3 |
-| Channels | 8 um or less | 4.008 to 4.032 um | release-1.2-3 |
-| SLVT share | 25% or less | 3.2% of the block's 476,204 cells | release-1.2-3 |
-| Line and branch coverage | 90% | 100% at both levels | release-1.2-3 sign-off |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control | tile 27 and 18, block 30 and 18; the rest reach no port (design review, section 2) | release-1.2-3 sign-off |
-| Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan checks and sign-off | release-1.2-3 |
+| Core clock at SS, tile | 1.0 GHz | setup +1.31 ps, hold +2.95 ps at FF (sign-off) | release-1.2.1-3 |
+| Core clock at SS, block | 1.0 GHz | sign-off setup +6.83 ps, hold +2.48 ps at FF; flat timing setup +6.8 ps, hold +2.5 ps | release-1.2.1-3 |
+| Skew in a tile (design target 55 ps) | 80 ps | 49.9 ps worst in flat timing with derates | release-1.2.1-3 |
+| Skew across the block (target 10 ps between H-tree leaves) | 100 ps | 94.3 ps; leaves 4.9 ps apart in late arrival | release-1.2.1-3 |
+| Clock difference between neighbouring tiles | 25 ps (design target) | 8.7 ps | release-1.2.1-3 |
+| DRC | no class beyond a stock block's | 0 judged markers at both levels | release-1.2.1-3 |
+| Static IR drop | 0.5% tile, 2.5% top | 0.198% tile; block 1.538% VDD, 1.524% VSS | release-1.2.1-3 |
+| Idle power against full load | 15% or less | 5.06% (14.7 of 290.3 mW) on the final netlists | release-1.2.1-3 |
+| Tile cells (plan 23,000) | about 23,000 | 25,630 synthesized, 29,058 in the final tile with 171 spares | release-1.2.1-3 |
+| Strip cells (plan 12,000) | about 12,000 | 6,903 synthesized | release-1.2.1-3 |
+| Starting utilization of the tile | 58% | 57.5%, 57.85% with the spares; 67.7% routed | release-1.2.1-3 |
+| Tile and block area | 5,650 and 110,500 um2 | 5,623.8 and 109,372 um2 | release-1.2.1-3 |
+| Channels | 8 um or less | 4.008 um | release-1.2.1-3 |
+| SLVT share | 25% or less | 3.0% of the block's 476,025 cells | release-1.2.1-3 |
+| Line and branch coverage | 90% | 100% at both levels | release-1.2.1-3 sign-off |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control | tile 27 and 18, block 30 and 18; the rest reach no port (design review, section 2) | release-1.2.1-3 sign-off |
+| Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan checks and sign-off | release-1.2.1-3 |
 
 ## Spare cells
 
@@ -68,14 +74,13 @@ checkout of that commit.
 | 1.0.1 | cd54d14 | both levels, hand-off views and their checks | runs closing-2 and release-1.0.1 |
 | 1.1 | 9e250f1 | frequency limit as a functional ECO on release 1.0.1's routed block | run release-1.1-5 |
 | 1.2 | 7909d34 | the limit in the sources, spare cells, both levels rebuilt on all layers | run release-1.2-3 |
+| 1.2.1 | f17e7f5 | packet port reset registered before the register file, both levels rebuilt | runs release-1.2.1-1 and release-1.2.1-3 |
 
-Release 1.2 has the RTL of release 1.1, with hold assertions on the packet
-crossing added for the bench. The changes since release 1.1 are listed in
-the specification (section 12) and in `runs/release-1.2-1.rst` and
-`runs/release-1.2-3.rst`, with the figures of both releases side by side.
-Commits after 7909d34 change only documents, run records, the pending list
-(now empty and removed) and the bump plan `signoff/rx_timing_power.toml`,
-which the run regenerated from its own grid as every block build does.
+Release 1.2.1 differs from release 1.2 by one register of the strip. The
+changes are listed in the specification (section 12), and
+`runs/release-1.2.1.rst` sets the figures of both releases side by side.
+Commits after f17e7f5 change only documents, run records and
+`runs/signoff.csv`.
 
 ## Use
 
@@ -88,14 +93,16 @@ It runs the reference model's self-test, checks that the directed cases in
 bench, coverage and mutants, runs the four-state reset check in Icarus
 (and sees it fail on its bad input), sees the crossing hold assertions of
 the RTL stop the bench on two patched copies of the RTL
-(`make crossing-assertions-fail`), takes the tile and the top through
+(`make crossing-assertions-fail`), cuts register writes with resets that
+fall between `clk` edges and sees the strobes change only at edges
+(`make port-reset-edges`, and its failure on a patched copy), takes the tile and the top through
 placement with their floorplan and spare checks (each seen to fail on its
 bad inputs), and runs `signoff --early` on both levels. The function checks
 and the layout checks run side by side, each in a make of its own on its
-own cores. CI's own run of `.ci/run` at commit f9f1630 passed in 16 min
-51 s. A trial on a clean clone of commit 7909d34 with an empty home folder
-passed too, in 21 min 12 s at low priority beside the block's sign-off of
-run release-1.2-3, so that time is not a CI figure.
+own cores. CI's own run of `.ci/run` at commit 6e6c4bf passed in 19 min
+12 s. A trial on a clean clone of commit f17e7f5 with an empty home folder
+passed too, in 15 min 27 s on cores 7 to 14 beside the tile's sign-off of
+run release-1.2.1-3, so that time is not a CI figure.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the tile
 first, whose views the top reads), runs `signoff` on each, writes the
@@ -107,9 +114,10 @@ four-state reset check, the spares as routed, and the views against the
 netlists. It runs outside CI. The checks that read only the databases run
 beside the block's sign-off, one core each, and flat timing and the views
 follow the hand-off (`scripts/make_signoff.sh`, whose logs go to
-`build/make_signoff/`). It took 2 h 36 min in run release-1.2-1 and 2 h 53
-min in run release-1.2-3, which shared the machine with another run for
-its first hour and a half. `make tile-gds`, `make top-gds` and the targets listed in `flow/tile.mk` and `flow/top.mk` run single stages;
+`build/make_signoff/`). It took 2 h 53 min in run release-1.2-3, which
+shared the machine with another run for its first hour and a half, and 2 h
+15 min in run release-1.2.1-1. The block's sign-off waits for the tile's,
+whose run its levels check reads. `make tile-gds`, `make top-gds` and the targets listed in `flow/tile.mk` and `flow/top.mk` run single stages;
 each stage reruns when the content of its inputs changes.
 
 `make handoff` writes the views that chip integration reads into
@@ -132,14 +140,15 @@ Verilator, Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS from
 ## Open items
 
 - `signoff run --release` passed at both levels on the databases of run
-  release-1.2-3 (tile 29 checks, block 31); it does not run the project's
-  own checks.
+  release-1.2.1-3 (tile 29 checks, block 31); it does not run the project's
+  own checks. Runs release-1.2.1-2 and release-1.2.1-3 reused the build of
+  run release-1.2.1-1, the last run from an empty build folder.
 - Mutants 93 and 102 of the block and five of the tile survive the bench
   (design review, section 2). Mutant 102 breaks the packet crossing's hold
   rule, which an assertion in the RTL catches in every bench run, but the
   mutant runs read the RTL without its assertions.
-- Slack is thin: tile setup +1.85 ps, block hold +1.29 ps (sign-off), on a
-  port path into the packet port.
+- Slack is thin: tile setup +1.31 ps on a receive port path, block hold
+  +2.48 ps on a port path into the packet port (sign-off).
 - The tile's timing views hold no OCV, so a top timed on them reads the
   tile's input checks 20 to 30 ps better than flat timing (integration
   notes, section 10.1). Flat timing covers the block.
